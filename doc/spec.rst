@@ -575,7 +575,7 @@ Modes and test
 
 Modes are ``func`` and ``shift``. ``shift`` holds ``scan_en`` and ``scan_mode`` at 1, and ``func`` holds both at 0. Flops are replaced by scan flops after synthesis by our own script, and the chains are stitched by location after placement, 16 chains that never mix ``clk`` and ``aclk``. Clock gates are ICG wrappers (``tme_icg``) whose test enable is ``scan_en``.
 
-The chains of a domain are cut from vertical stripes of equal flop count, and each chain runs down the west half of its stripe and back up the east half, so that both ends lie near the scan pins on the north edge. A synchroniser's first stage is always stitched directly ahead of its second stage, so no chain ends on one. The chains are shared between the domains in proportion to their flop counts.
+The chains of a domain are cut from vertical stripes of equal flop count, and each chain runs down the west half of its stripe and back up the east half, so that both ends lie at the top of the stripe. The floorplan places the scan pins on the north edge as one group, and the stitcher then moves each chain's ``scan_in`` and ``scan_out`` along that edge to the nearest free M5 track above its first and last flop, so that no chain end has a long wire to its pin. A synchroniser's first stage is always stitched directly ahead of its second stage, so no chain ends on one. The chains are shared between the domains in proportion to their flop counts.
 
 .. list-table:: Scan chains (pass-1 placement)
    :header-rows: 1

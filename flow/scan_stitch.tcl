@@ -193,6 +193,53 @@ foreach entry $stripes {
   lappend chains [list $name [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] $order]
 }
 
+# SCAN PINS
+# The floorplan puts the scan pins on the north edge as one group. Each chain's pins move along that edge to above
+# its first and last flop, the tops of the stripe's two halves, so that no chain end has a long wire to its pin.
+# Each pin takes the nearest free M5 track, and tracks that other pins of the edge use stay free. Hooks are sourced
+# inside a procedure, so the values the track search shares are global.
+set pin_layer [[ord::get_db_tech] findLayer M5]
+set ::scan_pin_pitch [$pin_layer getPitch]
+set ::scan_pin_offset [lindex [[$block findTrackGrid $pin_layer] getGridX] 0]
+set die [$block getDieArea]
+set ::scan_used_tracks {}
+foreach port [$block getBTerms] {
+  if {[string match scan_in* [$port getName]] || [string match scan_out* [$port getName]]} {
+    continue
+  }
+  set box [$port getBBox]
+  if {[$box yMax] == [$die yMax]} {
+    lappend ::scan_used_tracks [expr {round((([$box xMin] + [$box xMax]) / 2.0 - $::scan_pin_offset) / $::scan_pin_pitch)}]
+  }
+}
+set ::scan_first_track [expr {int(ceil((double([$die xMin]) + 5 * $units - $::scan_pin_offset) / $::scan_pin_pitch))}]
+set ::scan_last_track [expr {int(floor((double([$die xMax]) - 5 * $units - $::scan_pin_offset) / $::scan_pin_pitch))}]
+proc scan_pin_track {x} {
+  set wanted [expr {min($::scan_last_track, max($::scan_first_track, round(double($x - $::scan_pin_offset) / $::scan_pin_pitch)))}]
+  for {set step 0} {$step < 1000} {incr step} {
+    foreach track [list [expr {$wanted + $step}] [expr {$wanted - $step}]] {
+      if {$track >= $::scan_first_track && $track <= $::scan_last_track && $track ni $::scan_used_tracks} {
+        lappend ::scan_used_tracks $track
+        return $track
+      }
+    }
+  }
+  error "no free M5 track on the north edge near x $x"
+}
+set pin_width [expr {double([$pin_layer getWidth]) / $units}]
+set i 0
+foreach chain $chains {
+  set order [lindex $chain 3]
+  foreach name [list "scan_in\[$i\]" "scan_out\[$i\]"] flop [list [lindex $order 0] [lindex $order end]] {
+    set box [$flop getBBox]
+    set track [scan_pin_track [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set x [expr {double($::scan_pin_offset + $track * $::scan_pin_pitch) / $units}]
+    place_pin -pin_name $name -layer M5 -location [list $x [expr {double([$die yMax]) / $units - 0.096}]] \
+      -pin_size [list $pin_width 0.192]
+  }
+  incr i
+}
+
 # STITCH
 # The first SI takes scan_in, each later SI the QN before it, and scan_out moves from its tie cell to the last QN.
 # Chains are numbered by domain, largest first, and from west to east within a domain.
