@@ -662,6 +662,8 @@ Clock plan
 
 Each clock enters on the north edge. The ``clk`` trunk runs on M6 and M7 to the middle of the west arm, where most of its 22,000 registers and the slot macros lie, and the ``aclk`` trunk on M6 and M7 down the west band to the AXI registers and the register files' write clocks. Leaf nets use M2 to M5. The macro clock pins hang on the register tree, a little early, to limit hold repair at the macro inputs, which need 50 ps of hold. The targets in each domain are 80 ps of skew and 350 ps of insertion delay.
 
+The RTL has 129 clock gates, with 39 to 520 registers each. Built as single gates, their own subtrees made the gated registers up to 240 ps later than the free ones (pass-1). After global placement each gate is therefore copied once for every cluster of at most 24 of its registers, cut by halving along the longer side, and each copy is placed at its cluster's centre. This gives 958 gates, each a leaf of the register tree, with the enable net of each original gate buffered by the resizer.
+
 The trunk is every clock net whose loads are all buffers, inverters, clock gates or muxes of the tree. Its wire lies on M6 and M7, apart from pin access over the cells it joins. Skew and insertion delay are measured at every register and macro clock pin at the slow, typical and fast corners, without the derates. Every pin of the tree must switch within 60 ps at each corner in both modes. At most a quarter of the standard cells, taps, fill and decap aside, may be SLVT. ``make checks`` measures all of these on the final database.
 
 Sizes

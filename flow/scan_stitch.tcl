@@ -329,3 +329,5 @@ puts "Scan chains: $chain_count, [llength $flops] flops, [join [lmap name $domai
 puts "chain  domain   flops   west_um   east_um   wire_um"
 puts [join $report \n]
 puts [format "Scan stitch took %.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
+
+source $::env(FLOW_DIR)/gate_clones.tcl
