@@ -4,7 +4,7 @@
 export CLOCK_TRUNK_LAYERS = M6 M7
 export CTS_ARGS = -sink_clustering_enable -apply_ndr none \
 	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L \
-	-sink_clustering_size 30 -sink_clustering_max_diameter 60 -macro_clustering_size 30 -macro_clustering_max_diameter 120
+	-sink_clustering_size 16 -sink_clustering_max_diameter 40 -macro_clustering_size 30 -macro_clustering_max_diameter 120
 
 # TIMING REPAIR
 # The stock repair after the tree would time the ports against the placement's ideal clocks, so our own hook sources
