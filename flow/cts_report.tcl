@@ -74,11 +74,10 @@ proc report_trunk_layers {stage source} {
   foreach net [trunk_nets] {
     if {$source eq "-global_route"} {
       set lengths [dict create]
-      set layer_lengths [grt::route_layer_lengths $net]
-      for {set index 0} {$index < [grt::vector_int_size $layer_lengths]} {incr index} {
-        set length [grt::vector_int_get $layer_lengths $index]
-        if {$length > 0} {
-          dict incr lengths [[[ord::get_db_tech] findRoutingLayer $index] getName] $length
+      # One entry for each layer of the technology, cuts and implants included, in database units.
+      foreach layer [[ord::get_db_tech] getLayers] length [grt::route_layer_lengths $net] {
+        if {[$layer getType] eq "ROUTING" && $length > 0} {
+          dict incr lengths [$layer getName] $length
         }
       }
     } else {

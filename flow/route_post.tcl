@@ -22,9 +22,4 @@ write_guides $::env(RESULTS_DIR)/route.guide
 
 estimate_parasitics -global_routing
 report_clock_figures 5_1_grt
-# The global routes' layer lengths come from an API that failed in pass-2 (a TypeError in vector_int_get), so a
-# failure here is reported and the stage goes on. The trunk check of make checks reads the detailed wires.
-if {[catch {report_trunk_layers 5_1_grt -global_route} message]} {
-  set sample [lindex [trunk_nets] 0]
-  puts "trunk layers of 5_1_grt not reported: $message; route_layer_lengths gave <[grt::route_layer_lengths $sample]>"
-}
+report_trunk_layers 5_1_grt -global_route
