@@ -78,12 +78,24 @@ One row for each run that decided something. Timing is at the slow corner with t
      - 18,294 synthesised
      - not counted
 
+   * - `pass-2`_ (place-5 RTL, scan pins over chain ends, clock gates copied, whole flow)
+     - detailed route, 165 violations after iteration 3, stopped
+     - -480.5 placed, -642 after the tree, -659.7 after global route
+     - -11.2 placed, -124 after global route
+     - +205.8 placed
+     - -169.1 ps after global route, not repaired
+     - 0
+     - 165, not finished
+     - not counted
+     - 168,800 placed
+
 .. _place-1: first_placement.rst#place-1
 .. _place-2: first_placement.rst#place-2
 .. _place-3: first_pass.rst#place-3
 .. _place-4: first_pass.rst#place-4
 .. _pass-1: first_pass.rst#pass-1
 .. _place-5: first_pass.rst#place-5
+.. _pass-2: second_pass.rst
 
 Function and crossing runs
 --------------------------
