@@ -3,6 +3,11 @@ Second full pass
 
 The pass took the RTL of place-5 through the whole flow with three fixes from pass-1 and place-5: each chain's scan pins moved over its ends, the clock gates copied once for every cluster of their registers, and leaf clusters of 16 sinks within 40 um. All figures are at the slow corner with the long-life derates and the setup uncertainty unless noted, and the flow ran on 8 threads.
 
+.. image:: pass2.png
+   :width: 600
+
+The picture is the placement density of the globally routed database, drawn by ``scripts/layout_image.tcl`` (``IMAGE_ODB`` set to ``5_1_grt.odb``, run under ``xvfb-run`` as the Makefile's picture rule does).
+
 Placement
 ---------
 
