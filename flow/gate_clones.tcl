@@ -1,10 +1,11 @@
 # CLOCK GATE CLONES
 # A gate drives up to 520 registers, and built as one its own subtree made them up to 240 ps later than the free
 # registers. Each gate's sinks are cut into clusters of at most 24 by halving along the longer side, and each cluster
-# gets its own copy of the gate at its centre, so that a gated register sits one gate below the register tree's
-# leaves, as a free one sits one buffer below. The resizer then buffers the enable nets that the copies widen.
+# gets its own copy of the gate, so that a gated register sits one gate below the register tree's leaves, as a free
+# one sits one buffer below. The resizer then buffers the enable nets that the copies widen.
 set clone_start [clock milliseconds]
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set gate_fanout 24
 
@@ -28,8 +29,26 @@ foreach inst [$block getInsts] {
     lappend gates $inst
   }
 }
+
+# ENABLE SLACK
+# The enable is checked against the copy's own clock edge, so the wire from the enable logic to a copy counts in full:
+# about 1.6 ps per um of the farthest copy's distance from its gate, once the resizer has buffered the net. Copies
+# therefore stay within a radius of their gate that keeps 40 ps of the slack measured here, and the clock tree covers
+# the rest of the way to each cluster. A gate with less slack than that keeps no copies.
+set enable_cost 1.6
+set enable_margin 40
+estimate_parasitics -placement
+set slacks [lmap gate $gates {get_property [get_pins [$gate getName]/ENA] slack_max}]
+
+# COPIES
 set clones 0
-foreach gate $gates {
+set single 0
+set report {}
+foreach gate $gates slack $slacks {
+  set radius [expr {max(0.0, ($slack - $enable_margin) / $enable_cost * $units)}]
+  lassign [$gate getLocation] gate_x gate_y
+  $gate swapMaster $gate_master
+
   set gated [[$gate findITerm GCLK] getNet]
   set sinks {}
   foreach iterm [$gated getITerms] {
@@ -38,13 +57,23 @@ foreach gate $gates {
       lappend sinks [list $x $y $iterm]
     }
   }
+  set clusters [list $sinks]
+  if {$radius > 0} {
+    set clusters [split_sinks $sinks $gate_fanout]
+  } else {
+    incr single
+  }
+
   set index 0
-  foreach cluster [split_sinks $sinks $gate_fanout] {
-    set x [expr {round([tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 0}]] / double([llength $cluster]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 1}]] / double([llength $cluster]))}]
+  set reach 0
+  foreach cluster $clusters {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 0}]] / double([llength $cluster])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 1}]] / double([llength $cluster])}]
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    set step [expr {$distance > 0 ? min(1.0, $radius / $distance) : 0}]
+    set reach [expr {max($reach, (1 - $step) * $distance)}]
     if {$index == 0} {
       set copy $gate
-      $gate swapMaster $gate_master
     } else {
       set copy [odb::dbInst_create $block $gate_master "[$gate getName]_clone_$index"]
       foreach pin {CLK ENA SE} {
@@ -59,10 +88,21 @@ foreach gate $gates {
       }
       incr clones
     }
-    $copy setLocation $x $y
+    $copy setLocation [expr {round($gate_x + $step * ($x - $gate_x))}] [expr {round($gate_y + $step * ($y - $gate_y))}]
     $copy setPlacementStatus PLACED
     incr index
   }
+  lappend report [format "%-44s %6d %7d %10.1f %10.1f %9.1f" [$gate getName] [llength $sinks] [llength $clusters] \
+    $slack [expr {min(9999.9, $radius / $units)}] [expr {$reach / $units}]]
 }
-puts [format "Cloned %d clock gates into %d of at most %d sinks in %.1f s" [llength $gates] \
-  [expr {[llength $gates] + $clones}] $gate_fanout [expr {([clock milliseconds] - $clone_start) / 1000.0}]]
+
+# SUMMARY
+# Reach is the farthest a copy was held back from its cluster's centre, which the clock tree has to cover. Lines are
+# written one at a time because OpenROAD garbles a single long puts.
+puts "gate                                          sinks  copies  slack_ps  radius_um  reach_um"
+foreach line [lsort -real -index 3 $report] {
+  puts $line
+}
+puts [format "Cloned %d clock gates into %d of at most %d sinks, %d kept whole for their enable, in %.1f s" \
+  [llength $gates] [expr {[llength $gates] + $clones}] $gate_fanout $single \
+  [expr {([clock milliseconds] - $clone_start) / 1000.0}]]
