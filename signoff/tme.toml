@@ -1,5 +1,7 @@
 include = ["signoff/tme.limits.toml", "signoff/tme.bumps.toml"]
 design = "design.json"
+# A flat block of 170,000 instances: every tool gets four times its usual time-out.
+patience = 4
 
 [files]
 synth = "build/flow/results/asap7/tme/base/1_2_yosys.v"
