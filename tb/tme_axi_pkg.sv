@@ -92,6 +92,7 @@ package tme_axi_pkg;
     int  write_error_permille;
     int  read_latency_of [block_t];
     int  write_latency_of [block_t];
+    int  write_latency_queue [block_t][$];   // one latency per write of the block, used up in order
     int  read_errors_for [block_t];
     int  write_errors_for [block_t];
     bit  issue_copy_for [block_t];
@@ -116,10 +117,14 @@ package tme_axi_pkg;
     longint     release_cycle;
     int         first_transfer[$];
     string      messages[$];
+    int         reads_of [block_t];
+    block_t     read_log[$];
+    bit         log_reads;
 
     // Statistics
     int reads_done;
     int writes_done;
+    int writes_issued;
     int read_errors;
     int write_errors;
     int reordered;
@@ -148,6 +153,8 @@ package tme_axi_pkg;
       cycle = 0;
       reads_done = 0;
       writes_done = 0;
+      writes_issued = 0;
+      log_reads = 0;
       read_errors = 0;
       write_errors = 0;
       reordered = 0;
@@ -197,13 +204,27 @@ package tme_axi_pkg;
       return 0;
     endfunction
 
+    // Returns a held read after the given number of aclk cycles.
+    function void release_read(block_t block, int delay);
+      foreach (reads[i]) if (reads[i].block == block && reads[i].beat == 0) reads[i].due = cycle + delay;
+    endfunction
+
+    function int read_tag(block_t block);
+      foreach (reads[i]) if (reads[i].block == block) return reads[i].id;
+      return -1;
+    endfunction
+
+    function int times_read(block_t block);
+      return reads_of.exists(block) ? reads_of[block] : 0;
+    endfunction
+
     function int latency(int low, int high);
       return $urandom_range(high, low);
     endfunction
 
     // CHECKS WHILE IN RESET
     // From the third aclk edge of a host reset every valid and ready output of the block is low.
-    function void reset_edge(master_t m, int edges, real now);
+    function slave_t reset_edge(master_t m, int edges, real now);
       cycle++;
       if (edges >= 3 && (m.arvalid || m.awvalid || m.wvalid || m.rready || m.bready))
         note($sformatf("AXI output high %0d aclk edges into the host reset (arvalid %b awvalid %b wvalid %b rready %b bready %b)",
@@ -213,10 +234,11 @@ package tme_axi_pkg;
       out.awready = percent() < 50;
       out.wready = percent() < 50;
       history = 0;
+      return out;
     endfunction
 
     // ONE ACLK EDGE
-    function void edge_sample(master_t m, real now);
+    function slave_t edge_sample(master_t m, real now);
       bit ar_handshake, r_handshake, aw_handshake, w_handshake, b_handshake;
       cycle++;
       ar_handshake = m.arvalid && out.arready;
@@ -276,6 +298,7 @@ package tme_axi_pkg;
       last_aw_handshake = aw_handshake;
       last_w_handshake = w_handshake;
       history = 1;
+      return out;
     endfunction
 
     function void take_read(master_t m, real now);
@@ -293,6 +316,8 @@ package tme_axi_pkg;
         note($sformatf("read of block %h while a write of its link word is outstanding", block));
       if (!store.holds(block)) note($sformatf("read of block %h, which software never wrote", block));
       if (trace) $display("%0.3f AR id %0d block %h", now, m.arid, block);
+      reads_of[block] = times_read(block) + 1;
+      if (log_reads) read_log.push_back(block);
       read.id = m.arid;
       read.block = block;
       read.data = store.get(block);
@@ -345,6 +370,7 @@ package tme_axi_pkg;
       if (writes_outstanding() >= 32) note("more than 32 writes outstanding");
       if (trace) $display("%0.3f AW block %h", now, m.awaddr[63:7]);
       address_queue.push_back(m.awaddr[63:7]);
+      writes_issued++;
       if (writes_outstanding() > most_writes) most_writes = writes_outstanding();
       model.write_issued(m.awaddr[63:7], now);
     endfunction
@@ -381,7 +407,9 @@ package tme_axi_pkg;
         end else begin
           store.set_link(block, beat.data[511:448]);
         end
-        if (write_latency_of.exists(block)) write.due = cycle + write_latency_of[block];
+        if (write_latency_queue.exists(block) && write_latency_queue[block].size() != 0)
+          write.due = cycle + write_latency_queue[block].pop_front();
+        else if (write_latency_of.exists(block)) write.due = cycle + write_latency_of[block];
         else write.due = cycle + latency(write_latency_min, write_latency_max);
         responses.push_back(write);
         if (trace) $display("%0.3f W block %h link %h", now, block, beat.data[511:448]);

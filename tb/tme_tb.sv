@@ -190,24 +190,373 @@ module tme_tb;
   logic [4:0]  tickets [LISTS];
   key_t        made_keys[4];
   logic [63:0] value_pool [LISTS][6];
+  key_t        busy_keys [LISTS];
+  block_t      busy_heads [LISTS];
 
-  // REPORTING
-  function automatic void fail(string text);
-    if (finished) return;
-    errors++;
-    $display("BENCH ERROR at %0.3f ns, clk cycle %0d: %s", $realtime, clk_cycle, text);
-    if (errors >= MAX_ERRORS && !finished) begin
-      finished = 1;
-      $display("too many errors, stopping");
-      $display("BENCH FAIL");
-      $finish;
-    end
-  endfunction
+  // FUNCTIONS
+  // The functions are static methods of a class, which the simulator compiles once each. Verilator copies
+  // a module's functions and tasks into every call, and that made the main process several hundred
+  // thousand lines of C++ that took most of an hour to compile. The tasks stay in the module, because a
+  // task of a class resumes from an event control only after the module's always blocks have run.
+  class bench;
 
-  function automatic void drain_messages();
-    while (model.messages.size() != 0) fail(model.messages.pop_front());
-    while (memory.messages.size() != 0) fail(memory.messages.pop_front());
-  endfunction
+    // REPORTING
+    static function void fail(string text);
+      if (finished) return;
+      errors++;
+      $display("BENCH ERROR at %0.3f ns, clk cycle %0d: %s", $realtime, clk_cycle, text);
+      if (errors >= MAX_ERRORS && !finished) begin
+        finished = 1;
+        $display("too many errors, stopping");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endfunction
+
+    static function void drain_messages();
+      while (model.messages.size() != 0) fail(model.messages.pop_front());
+      while (memory.messages.size() != 0) fail(memory.messages.pop_front());
+    endfunction
+
+    // SOFTWARE
+    static function logic [4:0] next_ticket(int list);
+      logic [4:0] ticket;
+      ticket = tickets[list];
+      tickets[list] = tickets[list] + 5'd1;
+      return ticket;
+    endfunction
+
+    static function void push(word_t data, int require_status = -1, int require_code = -1, int gap = 0,
+                              bit probe = 0);
+      send_t item;
+      item.data = data;
+      item.require_status = require_status;
+      item.require_code = require_code;
+      item.gap = gap;
+      item.probe = probe;
+      send_queue.push_back(item);
+      queued[item_list(data)]++;
+    endfunction
+
+    static function void clear_queue();
+      foreach (send_queue[i]) queued[item_list(send_queue[i].data)]--;
+      send_queue.delete();
+    endfunction
+
+    static function void harvest();
+      while (model.reusable.size() != 0) begin
+        block_t block;
+        block = model.reusable.pop_front();
+        if (percent() < 50) pool.push_front(block);
+        else pool.push_back(block);
+      end
+    endfunction
+
+    // Moves a free block to the front of the pool, so that the next block written reuses it.
+    static function void prefer_block(block_t block);
+      int found;
+      harvest();
+      found = -1;
+      foreach (pool[i]) if (pool[i] == block) found = i;
+      if (found < 0) begin
+        fail($sformatf("block %h is not free for reuse", block));
+        return;
+      end
+      pool.delete(found);
+      pool.push_front(block);
+    endfunction
+
+    // Moves a free block to the back of the pool, so that only a later prefer_block reuses it.
+    static function void defer_block(block_t block);
+      prefer_block(block);
+      void'(pool.pop_front());
+      pool.push_back(block);
+    endfunction
+
+    // Moves a free block with the given address bit set to the front of the pool.
+    static function void prefer_address_bit(int position);
+      harvest();
+      foreach (pool[i])
+        if (pool[i][position]) begin
+          block_t block;
+          block = pool[i];
+          pool.delete(i);
+          pool.push_front(block);
+          return;
+        end
+      fail($sformatf("no free block with address bit %0d set", position));
+    endfunction
+
+    static function block_t allocate();
+      harvest();
+      if (pool.size() == 0) begin
+        fail("block pool empty");
+        return all_blocks[0];
+      end
+      return pool.pop_front();
+    endfunction
+
+    // After a core reset every block is free again, except one still waiting on the arrival port.
+    static function void rebuild_pool();
+      block_t keep;
+      bit hold;
+      hold = presenting && item_kind(presented.data) != KIND_ARRIVAL && item_block(presented.data) != '0;
+      keep = item_block(presented.data);
+      pool.delete();
+      model.reusable.delete();
+      foreach (all_blocks[i]) if (!(hold && all_blocks[i] == keep)) pool.push_back(all_blocks[i]);
+      pool.shuffle();
+      for (int l = 0; l < LISTS; l++) begin
+        sw_enabled[l] = 0;
+        keys[l].delete();
+        claims[l].delete();
+      end
+    endfunction
+
+    static function key_t make_key(int list, int style);
+      key_t key;
+      if (style == STYLE_UNIQUE) begin
+        key.match_bits = {$urandom, $urandom};
+        key.ignore = '0;
+        key.source = $urandom;
+        key.context_id = 16'($urandom);
+        key.any_source = 0;
+        key.any_context = 0;
+      end else begin
+        key.match_bits = value_pool[list][$urandom_range(5, 0)];
+        key.ignore = percent() < 30 ? 64'({$urandom} & 32'h0000_0f0f) : 64'b0;
+        key.source = 32'($urandom_range(3, 1));
+        key.context_id = 16'($urandom_range(2, 1));
+        key.any_source = percent() < 15;
+        key.any_context = percent() < 15;
+      end
+      return key;
+    endfunction
+
+    // Writes a new block to host memory and returns it. Its keys are left in made_keys.
+    static function block_t write_block(int list, logic [3:0] mask, int style);
+      block_t block;
+      image_t data;
+      block = allocate();
+      data = '0;
+      for (int k = 0; k < 4; k++) begin
+        key_t key;
+        entry_t entry;
+        key = make_key(list, style);
+        entry = make_entry(key.match_bits, key.ignore, key.source, key.context_id, key.any_source,
+                           key.any_context, handle_next);
+        handle_next = handle_next + 46'd1;
+        data[k*224 +: 224] = entry;
+        made_keys[k] = key;
+        if (mask[k]) begin
+          keys[list].push_back(key);
+          if (keys[list].size() > 40) void'(keys[list].pop_front());
+        end
+      end
+      data[1023:960] = link_word('0, mask);
+      if (trace) $display("%0.3f block %h for list %0d, mask %b, handles from %h", $realtime, block, list, mask,
+                          handle_next - 46'd4);
+      actual.put(block, data);
+      model.software_write(block, data, list);
+      return block;
+    endfunction
+
+    static function void add_claims(int list, block_t block, logic [3:0] mask);
+      claim_block claim;
+      claim = new();
+      claim.block = block;
+      for (int k = 0; k < 4; k++) if (mask[k]) claim.keys.push_back(made_keys[k]);
+      claims[list].push_back(claim);
+    endfunction
+
+    // Gives every entry of the block the same key, keeping its handles.
+    static function void give_key(int list, block_t block, key_t key);
+      for (int k = 0; k < 4; k++) give_entry_key(list, block, k, key);
+    endfunction
+
+    static function void give_entry_key(int list, block_t block, int entry, key_t key);
+      image_t data;
+      data = actual.get(block);
+      data[entry*224 +: 224] = make_entry(key.match_bits, key.ignore, key.source, key.context_id, key.any_source,
+                                          key.any_context, entry_handle(data[entry*224 +: 224]));
+      actual.put(block, data);
+      model.software_write(block, data, list);
+    endfunction
+
+    static function key_t take_claim(int list, int position);
+      key_t key;
+      int pick;
+      claim_block claim;
+      claim = claims[list][position];
+      pick = $urandom_range(claim.keys.size() - 1, 0);
+      key = claim.keys[pick];
+      claim.keys.delete(pick);
+      if (claim.keys.size() == 0) claims[list].delete(position);
+      return key;
+    endfunction
+
+    static function void send_setup(int list, block_t block, logic [3:0] mask, int gap = 0);
+      push(config_word(KIND_SETUP, next_ticket(list), list, block == '0 ? 4'b0 : mask, block), -1, -1, gap);
+      sw_enabled[list] = 1;
+    endfunction
+
+    static function void send_append(int list, block_t block, logic [3:0] mask, int gap = 0,
+                                     int require_status = -1, int require_code = -1);
+      push(config_word(KIND_APPEND, next_ticket(list), list, mask, block), require_status, require_code, gap);
+    endfunction
+
+    static function void send_flush(int list, int gap = 0);
+      push(config_word(KIND_FLUSH, next_ticket(list), list, 4'b0, '0), -1, -1, gap);
+      sw_enabled[list] = 0;
+    endfunction
+
+    static function void send_key(int list, key_t key, int gap = 0, int require_status = -1,
+                                  int require_code = -1, bit probe = 0);
+      logic [63:0] match_bits;
+      logic [31:0] source;
+      logic [15:0] context_id;
+      match_bits = key.match_bits ^ ({$urandom, $urandom} & key.ignore);
+      source = key.any_source ? 32'($urandom_range(3, 0)) : key.source;
+      context_id = key.any_context ? 16'($urandom_range(2, 0)) : key.context_id;
+      push(arrival_word(next_ticket(list), list, context_id, source, match_bits), require_status, require_code,
+           gap, probe);
+    endfunction
+
+    static function key_t miss_key();
+      key_t key;
+      key.match_bits = {$urandom, $urandom};
+      key.ignore = '0;
+      key.source = $urandom;
+      key.context_id = 16'($urandom);
+      key.any_source = 0;
+      key.any_context = 0;
+      return key;
+    endfunction
+
+    // Builds a list of unique-key blocks, every block claimable.
+    static function void build_list(int list, int count, logic [3:0] mask = 4'hf, int style = STYLE_UNIQUE,
+                                    bit claimable = 1);
+      for (int b = 0; b < count; b++) begin
+        block_t block;
+        block = write_block(list, mask, style);
+        if (claimable) add_claims(list, block, mask);
+        if (b == 0) send_setup(list, block, mask);
+        else send_append(list, block, mask);
+      end
+    endfunction
+
+    // QUIET POINTS
+    static function bit idle();
+      int waiting;
+      waiting = 0;
+      foreach (model.lists[l]) if (!model.lists[l].sync_lost) waiting += model.lists[l].expected.size();
+      return send_queue.size() == 0 && !presenting && model.outstanding_total() == 0
+             && memory.outstanding() == 0 && waiting == 0;
+    endfunction
+
+    // RESETS
+    // Mostly close together, and sometimes far enough apart that one reset lands inside the other's handshake.
+    static function real reset_skew();
+      int roll;
+      roll = percent();
+      if (roll < 30) return 0.0;
+      if (roll < 65) return real'($urandom_range(40, 0)) - 20.0;
+      return real'($urandom_range(800, 0)) - 400.0;
+    endfunction
+
+    // RANDOM TRAFFIC
+    static function void random_item(int first_list, int list_count);
+      int list;
+      int roll;
+      list = first_list + $urandom_range(list_count - 1, 0);
+      roll = percent();
+      if (!sw_enabled[list] && roll < 70) roll = 0;
+      if (roll < 4) begin
+        if (percent() < 6) send_setup(list, '0, 4'b0, $urandom_range(1, 0));
+        else begin
+          logic [3:0] mask;
+          block_t block;
+          mask = percent() < 60 ? 4'hf : 4'($urandom_range(15, 1));
+          block = write_block(list, mask, STYLE_RANDOM);
+          send_setup(list, block, mask, $urandom_range(1, 0));
+        end
+      end else if (roll < 6) begin
+        send_flush(list, $urandom_range(1, 0));
+      end else if (roll < 20 && model.lists[list].blocks.size() + queued[list] < 5) begin
+        logic [3:0] mask;
+        block_t block;
+        mask = percent() < 60 ? 4'hf : (percent() < 5 ? 4'h0 : 4'($urandom_range(15, 1)));
+        block = write_block(list, mask, STYLE_RANDOM);
+        send_append(list, block, mask, $urandom_range(1, 0));
+      end else begin
+        key_t key;
+        if (keys[list].size() != 0 && percent() < 85) key = keys[list][$urandom_range(keys[list].size() - 1, 0)];
+        else begin
+          key = make_key(list, STYLE_RANDOM);
+          key.any_source = 0;
+          key.any_context = 0;
+        end
+        send_key(list, key, percent() < 70 ? 0 : $urandom_range(3, 1));
+      end
+    endfunction
+
+    // HOST MEMORY SETTINGS
+    static function void memory_defaults();
+      memory.read_latency_min = 4;
+      memory.read_latency_max = 30;
+      memory.write_latency_min = 2;
+      memory.write_latency_max = 20;
+      memory.ar_ready_percent = 100;
+      memory.aw_ready_percent = 100;
+      memory.w_ready_percent = 100;
+      memory.r_gap_percent = 0;
+      memory.b_gap_percent = 0;
+      memory.interleave = 0;
+      memory.in_order = 0;
+      memory.read_error_permille = 0;
+      memory.write_error_permille = 0;
+      memory.issue_copy_for.delete();
+      memory.read_latency_of.delete();
+      memory.write_latency_of.delete();
+      memory.read_errors_for.delete();
+      memory.write_errors_for.delete();
+      memory.write_latency_queue.delete();
+    endfunction
+
+    static function void memory_rough();
+      memory.read_latency_min = 1;
+      memory.read_latency_max = 90;
+      memory.write_latency_min = 1;
+      memory.write_latency_max = 60;
+      memory.ar_ready_percent = 60;
+      memory.aw_ready_percent = 60;
+      memory.w_ready_percent = 60;
+      memory.r_gap_percent = 25;
+      memory.b_gap_percent = 25;
+      memory.interleave = 1;
+    endfunction
+
+    // RATES
+    static function real rate(int first, int count);
+      if (arrival_cycles.size() <= first + count) begin
+        fail($sformatf("only %0d arrivals recorded for a rate over %0d", arrival_cycles.size(), first + count));
+        return 0.0;
+      end
+      return real'(arrival_cycles[first + count] - arrival_cycles[first]) / real'(count);
+    endfunction
+
+    // BUSY BITS
+    static function void busy_list(int list);
+      block_t next;
+      busy_heads[list] = write_block(list, 4'b0001, STYLE_UNIQUE);
+      busy_keys[list] = made_keys[0];
+      next = write_block(list, 4'hf, STYLE_UNIQUE);
+      give_entry_key(list, next, 2, busy_keys[list]);
+      memory.read_latency_of[busy_heads[list]] = 120;
+      send_setup(list, busy_heads[list], 4'b0001);
+      send_append(list, next, 4'hf);
+    endfunction
+  endclass
 
   // CLOCKS
   task automatic run_clk();
@@ -247,8 +596,8 @@ module tme_tb;
 
     // Reset levels
     if (core_reset_edges >= 3 && (arr_ready !== 1'b0 || cpl_valid !== 1'b0))
-      fail($sformatf("arr_ready %b cpl_valid %b at clk edge %0d of the core reset", arr_ready, cpl_valid,
-                     core_reset_edges));
+      bench::fail($sformatf("arr_ready %b cpl_valid %b at clk edge %0d of the core reset", arr_ready, cpl_valid,
+                            core_reset_edges));
     if (core_reset_edges == 3) begin
       if (trace) $display("%0.3f core reset", now);
       if (started) begin
@@ -271,14 +620,14 @@ module tme_tb;
     if (core_waiting_ready && rst_n && arr_ready === 1'b1) begin
       core_waiting_ready = 0;
       if (core_release_edges < 256)
-        fail($sformatf("arr_ready high %0d cycles after the core reset, before the list-state sweep",
-                       core_release_edges));
+        bench::fail($sformatf("arr_ready high %0d cycles after the core reset, before the list-state sweep",
+                              core_release_edges));
       if (memory.outstanding() != 0)
-        fail($sformatf("arr_ready high with %0d AXI transactions outstanding after the core reset",
-                       memory.outstanding()));
+        bench::fail($sformatf("arr_ready high with %0d AXI transactions outstanding after the core reset",
+                              memory.outstanding()));
       if (started) begin
         if (first_cycle_pending) begin
-          if (!(arr_valid && presenting)) fail("no item waiting in the first cycle with arr_ready high");
+          if (!(arr_valid && presenting)) bench::fail("no item waiting in the first cycle with arr_ready high");
           else first_cycle_accepts++;
           first_cycle_pending = 0;
         end
@@ -287,7 +636,7 @@ module tme_tb;
     handshake = core_armed && arr_valid && arr_ready === 1'b1;
     if (handshake) begin
       int list;
-      if (!presenting) fail("arrival handshake with no item presented");
+      if (!presenting) bench::fail("arrival handshake with no item presented");
       list = item_list(presented.data);
       if (trace) $display("%0.3f accept %s", now, describe_item(presented.data));
       model.accept(presented.data, now, presented.require_status, presented.require_code);
@@ -310,7 +659,7 @@ module tme_tb;
     // Completion stream
     if (core_armed && cpl_last_waiting && core_reset_edges < 3) begin
       if (cpl_valid !== 1'b1 || cpl_data !== cpl_last_data)
-        fail("cpl_valid dropped or cpl_data changed while cpl_ready was low");
+        bench::fail("cpl_valid dropped or cpl_data changed while cpl_ready was low");
     end
     cpl_new = core_armed && cpl_valid === 1'b1 && !cpl_held;
     if (cpl_new) begin
@@ -350,23 +699,26 @@ module tme_tb;
       cpl_ready <= percent() < cpl_ready_percent;
     end
 
-    drain_messages();
+    bench::drain_messages();
   end
 
   // HOST SIDE MEMORY
+  // The drive is the value that the memory returns, because Verilator may move a plain read of memory.out
+  // ahead of the call that updates it, which delays every AXI input of the block by one cycle.
   always @(posedge aclk) begin : host_side
-    real now;
+    real    now;
+    slave_t next_drive;
     now = $realtime;
     aclk_cycle++;
     if (!aresetn) begin
       host_reset_edges++;
-      memory.reset_edge(master, host_reset_edges, now);
+      next_drive = memory.reset_edge(master, host_reset_edges, now);
     end else begin
       host_reset_edges = 0;
-      memory.edge_sample(master, now);
+      next_drive = memory.edge_sample(master, now);
     end
-    slave_drive <= memory.out;
-    drain_messages();
+    slave_drive <= next_drive;
+    bench::drain_messages();
   end
 
   always @(negedge aresetn) begin
@@ -382,198 +734,6 @@ module tme_tb;
     if (started) model.host_reset_end($realtime);
   end
 
-  // SOFTWARE
-  function automatic logic [4:0] next_ticket(int list);
-    logic [4:0] ticket;
-    ticket = tickets[list];
-    tickets[list] = tickets[list] + 5'd1;
-    return ticket;
-  endfunction
-
-  function automatic void push(word_t data, int require_status = -1, int require_code = -1, int gap = 0,
-                               bit probe = 0);
-    send_t item;
-    item.data = data;
-    item.require_status = require_status;
-    item.require_code = require_code;
-    item.gap = gap;
-    item.probe = probe;
-    send_queue.push_back(item);
-    queued[item_list(data)]++;
-  endfunction
-
-  function automatic void clear_queue();
-    foreach (send_queue[i]) queued[item_list(send_queue[i].data)]--;
-    send_queue.delete();
-  endfunction
-
-  function automatic void harvest();
-    while (model.reusable.size() != 0) begin
-      block_t block;
-      block = model.reusable.pop_front();
-      if (percent() < 50) pool.push_front(block);
-      else pool.push_back(block);
-    end
-  endfunction
-
-  // Moves a free block to the front of the pool, so that the next block written reuses it.
-  function automatic void prefer_block(block_t block);
-    int found;
-    harvest();
-    found = -1;
-    foreach (pool[i]) if (pool[i] == block) found = i;
-    if (found < 0) begin
-      fail($sformatf("block %h is not free for reuse", block));
-      return;
-    end
-    pool.delete(found);
-    pool.push_front(block);
-  endfunction
-
-  function automatic block_t allocate();
-    harvest();
-    if (pool.size() == 0) begin
-      fail("block pool empty");
-      return all_blocks[0];
-    end
-    return pool.pop_front();
-  endfunction
-
-  // After a core reset every block is free again, except one still waiting on the arrival port.
-  function automatic void rebuild_pool();
-    block_t keep;
-    bit hold;
-    hold = presenting && item_kind(presented.data) != KIND_ARRIVAL && item_block(presented.data) != '0;
-    keep = item_block(presented.data);
-    pool.delete();
-    model.reusable.delete();
-    foreach (all_blocks[i]) if (!(hold && all_blocks[i] == keep)) pool.push_back(all_blocks[i]);
-    pool.shuffle();
-    for (int l = 0; l < LISTS; l++) begin
-      sw_enabled[l] = 0;
-      keys[l].delete();
-      claims[l].delete();
-    end
-  endfunction
-
-  function automatic key_t make_key(int list, int style);
-    key_t key;
-    if (style == STYLE_UNIQUE) begin
-      key.match_bits = {$urandom, $urandom};
-      key.ignore = '0;
-      key.source = $urandom;
-      key.context_id = 16'($urandom);
-      key.any_source = 0;
-      key.any_context = 0;
-    end else begin
-      key.match_bits = value_pool[list][$urandom_range(5, 0)];
-      key.ignore = percent() < 30 ? 64'({$urandom} & 32'h0000_0f0f) : 64'b0;
-      key.source = 32'($urandom_range(3, 1));
-      key.context_id = 16'($urandom_range(2, 1));
-      key.any_source = percent() < 15;
-      key.any_context = percent() < 15;
-    end
-    return key;
-  endfunction
-
-  // Writes a new block to host memory and returns it. Its keys are left in made_keys.
-  function automatic block_t write_block(int list, logic [3:0] mask, int style);
-    block_t block;
-    image_t data;
-    block = allocate();
-    data = '0;
-    for (int k = 0; k < 4; k++) begin
-      key_t key;
-      entry_t entry;
-      key = make_key(list, style);
-      entry = make_entry(key.match_bits, key.ignore, key.source, key.context_id, key.any_source,
-                         key.any_context, handle_next);
-      handle_next = handle_next + 46'd1;
-      data[k*224 +: 224] = entry;
-      made_keys[k] = key;
-      if (mask[k]) begin
-        keys[list].push_back(key);
-        if (keys[list].size() > 40) void'(keys[list].pop_front());
-      end
-    end
-    data[1023:960] = link_word('0, mask);
-    if (trace) $display("%0.3f block %h for list %0d, mask %b, handles from %h", $realtime, block, list, mask,
-                        handle_next - 46'd4);
-    actual.put(block, data);
-    model.software_write(block, data, list);
-    return block;
-  endfunction
-
-  function automatic void add_claims(int list, block_t block, logic [3:0] mask);
-    claim_block claim;
-    claim = new();
-    claim.block = block;
-    for (int k = 0; k < 4; k++) if (mask[k]) claim.keys.push_back(made_keys[k]);
-    claims[list].push_back(claim);
-  endfunction
-
-  function automatic key_t take_claim(int list, int position);
-    key_t key;
-    int pick;
-    claim_block claim;
-    claim = claims[list][position];
-    pick = $urandom_range(claim.keys.size() - 1, 0);
-    key = claim.keys[pick];
-    claim.keys.delete(pick);
-    if (claim.keys.size() == 0) claims[list].delete(position);
-    return key;
-  endfunction
-
-  function automatic void send_setup(int list, block_t block, logic [3:0] mask, int gap = 0);
-    push(config_word(KIND_SETUP, next_ticket(list), list, block == '0 ? 4'b0 : mask, block), -1, -1, gap);
-    sw_enabled[list] = 1;
-  endfunction
-
-  function automatic void send_append(int list, block_t block, logic [3:0] mask, int gap = 0,
-                                      int require_status = -1, int require_code = -1);
-    push(config_word(KIND_APPEND, next_ticket(list), list, mask, block), require_status, require_code, gap);
-  endfunction
-
-  function automatic void send_flush(int list, int gap = 0);
-    push(config_word(KIND_FLUSH, next_ticket(list), list, 4'b0, '0), -1, -1, gap);
-    sw_enabled[list] = 0;
-  endfunction
-
-  function automatic void send_key(int list, key_t key, int gap = 0, int require_status = -1,
-                                   int require_code = -1, bit probe = 0);
-    logic [63:0] match_bits;
-    logic [31:0] source;
-    logic [15:0] context_id;
-    match_bits = key.match_bits ^ ({$urandom, $urandom} & key.ignore);
-    source = key.any_source ? 32'($urandom_range(3, 0)) : key.source;
-    context_id = key.any_context ? 16'($urandom_range(2, 0)) : key.context_id;
-    push(arrival_word(next_ticket(list), list, context_id, source, match_bits), require_status, require_code,
-         gap, probe);
-  endfunction
-
-  function automatic key_t miss_key();
-    key_t key;
-    key.match_bits = {$urandom, $urandom};
-    key.ignore = '0;
-    key.source = $urandom;
-    key.context_id = 16'($urandom);
-    key.any_source = 0;
-    key.any_context = 0;
-    return key;
-  endfunction
-
-  // Builds a list of unique-key blocks, every block claimable.
-  function automatic void build_list(int list, int count, logic [3:0] mask = 4'hf, int style = STYLE_UNIQUE,
-                                     bit claimable = 1);
-    for (int b = 0; b < count; b++) begin
-      block_t block;
-      block = write_block(list, mask, style);
-      if (claimable) add_claims(list, block, mask);
-      if (b == 0) send_setup(list, block, mask);
-      else send_append(list, block, mask);
-    end
-  endfunction
-
   // WAITING
   task automatic cycles(int count);
     repeat (count) @(posedge clk);
@@ -586,19 +746,11 @@ module tme_tb;
       @(posedge clk);
       waited++;
       if (waited > limit) begin
-        fail($sformatf("arrival stream stuck: %0d items waiting, arr_ready %b", send_queue.size(), arr_ready));
+        bench::fail($sformatf("arrival stream stuck: %0d items waiting, arr_ready %b", send_queue.size(), arr_ready));
         return;
       end
     end
   endtask
-
-  function automatic bit idle();
-    int waiting;
-    waiting = 0;
-    foreach (model.lists[l]) if (!model.lists[l].sync_lost) waiting += model.lists[l].expected.size();
-    return send_queue.size() == 0 && !presenting && model.outstanding_total() == 0
-           && memory.outstanding() == 0 && waiting == 0;
-  endfunction
 
   task automatic wait_idle(int limit = 20000);
     int waited;
@@ -608,21 +760,22 @@ module tme_tb;
     while (steady < 24) begin
       @(posedge clk);
       waited++;
-      if (idle() && rst_n && aresetn && !core_waiting_ready) steady++;
+      if (bench::idle() && rst_n && aresetn && !core_waiting_ready) steady++;
       else steady = 0;
       // A block that stops making progress leaves nothing useful to check, so the run ends here.
       if (waited > limit) begin
-        fail($sformatf("no quiet point after %0d cycles: %0d items queued, %0d outstanding, %0d AXI transactions",
-                       limit, send_queue.size() + presenting, model.outstanding_total(), memory.outstanding()));
+        bench::fail($sformatf(
+            "no quiet point after %0d cycles: %0d items queued, %0d outstanding, %0d AXI transactions", limit,
+            send_queue.size() + presenting, model.outstanding_total(), memory.outstanding()));
         foreach (model.lists[l])
           if (!model.lists[l].sync_lost && model.lists[l].expected.size() != 0)
-            fail($sformatf("list %0d: write of block %h link %h never issued", l, model.lists[l].expected[0].block,
-                           model.lists[l].expected[0].link));
+            bench::fail($sformatf("list %0d: write of block %h link %h never issued", l,
+                                  model.lists[l].expected[0].block, model.lists[l].expected[0].link));
         foreach (model.lists[l])
           if (model.lists[l].items.size() != 0)
-            fail($sformatf("list %0d: %0d items without completion, the oldest %s accepted at %0.3f ns", l,
-                           model.lists[l].items.size(), describe_item(model.lists[l].items[0].data),
-                           model.lists[l].items[0].accepted));
+            bench::fail($sformatf("list %0d: %0d items without completion, the oldest %s accepted at %0.3f ns", l,
+                                  model.lists[l].items.size(), describe_item(model.lists[l].items[0].data),
+                                  model.lists[l].items[0].accepted));
         if (!finished) $display("BENCH FAIL");
         finished = 1;
         $finish;
@@ -641,7 +794,7 @@ module tme_tb;
     quiet_points++;
     lists_compared += lists_checked;
     blocks_compared += blocks_checked;
-    drain_messages();
+    bench::drain_messages();
   endtask
 
   task automatic wait_read_issued(block_t block, int limit = 2000);
@@ -651,7 +804,7 @@ module tme_tb;
       @(posedge clk);
       waited++;
       if (waited > limit) begin
-        fail($sformatf("no read of block %h within %0d cycles", block, limit));
+        bench::fail($sformatf("no read of block %h within %0d cycles", block, limit));
         return;
       end
     end
@@ -664,7 +817,8 @@ module tme_tb;
       @(posedge clk);
       waited++;
       if (waited > limit) begin
-        fail($sformatf("list %0d: %0d items still open after %0d cycles", list, model.outstanding(list), limit));
+        bench::fail($sformatf("list %0d: %0d items still open after %0d cycles", list, model.outstanding(list),
+                              limit));
         return;
       end
     end
@@ -683,7 +837,7 @@ module tme_tb;
     #(phase);
     core_recovering = 1;
     rst_n = 1'b0;
-    clear_queue();
+    bench::clear_queue();
     #(length * period_ns);
     rst_n = 1'b1;
     // An item waits on the port so that it is taken in the first cycle of arr_ready.
@@ -691,8 +845,8 @@ module tme_tb;
       int list;
       list = $urandom_range(LISTS - 1, 0);
       if (!presenting) begin
-        if (percent() < 50) send_key(list, miss_key());
-        else send_setup(list, '0, 4'b0);
+        if (percent() < 50) bench::send_key(list, bench::miss_key());
+        else bench::send_setup(list, '0, 4'b0);
       end
       first_cycle_pending = 1;
     end
@@ -706,11 +860,11 @@ module tme_tb;
       @(posedge clk);
       waited++;
       if (waited > 20000) begin
-        fail("arr_ready never rose after the core reset");
+        bench::fail("arr_ready never rose after the core reset");
         break;
       end
     end
-    rebuild_pool();
+    bench::rebuild_pool();
     core_recovering = 0;
   endtask
 
@@ -723,15 +877,6 @@ module tme_tb;
     #(length * aclk_period_ns);
     aresetn = 1'b1;
   endtask
-
-  // Mostly close together, and sometimes far enough apart that one reset lands inside the other's handshake.
-  function automatic real reset_skew();
-    int roll;
-    roll = percent();
-    if (roll < 30) return 0.0;
-    if (roll < 65) return real'($urandom_range(40, 0)) - 20.0;
-    return real'($urandom_range(800, 0)) - 400.0;
-  endfunction
 
   task automatic both_reset(int core_length, int host_length, real skew);
     fork
@@ -747,89 +892,12 @@ module tme_tb;
   endtask
 
   // RANDOM TRAFFIC
-  function automatic void random_item(int first_list, int list_count);
-    int list;
-    int roll;
-    list = first_list + $urandom_range(list_count - 1, 0);
-    roll = percent();
-    if (!sw_enabled[list] && roll < 70) roll = 0;
-    if (roll < 4) begin
-      if (percent() < 6) send_setup(list, '0, 4'b0, $urandom_range(1, 0));
-      else begin
-        logic [3:0] mask;
-        block_t block;
-        mask = percent() < 60 ? 4'hf : 4'($urandom_range(15, 1));
-        block = write_block(list, mask, STYLE_RANDOM);
-        send_setup(list, block, mask, $urandom_range(1, 0));
-      end
-    end else if (roll < 6) begin
-      send_flush(list, $urandom_range(1, 0));
-    end else if (roll < 20 && model.lists[list].blocks.size() + queued[list] < 5) begin
-      logic [3:0] mask;
-      block_t block;
-      mask = percent() < 60 ? 4'hf : (percent() < 5 ? 4'h0 : 4'($urandom_range(15, 1)));
-      block = write_block(list, mask, STYLE_RANDOM);
-      send_append(list, block, mask, $urandom_range(1, 0));
-    end else begin
-      key_t key;
-      if (keys[list].size() != 0 && percent() < 85) key = keys[list][$urandom_range(keys[list].size() - 1, 0)];
-      else begin
-        key = make_key(list, STYLE_RANDOM);
-        key.any_source = 0;
-        key.any_context = 0;
-      end
-      send_key(list, key, percent() < 70 ? 0 : $urandom_range(3, 1));
-    end
-  endfunction
-
   task automatic random_traffic(int count, int first_list, int list_count, int depth = 6);
     for (int i = 0; i < count; i++) begin
       while (core_recovering || send_queue.size() >= depth) @(posedge clk);
-      random_item(first_list, list_count);
+      bench::random_item(first_list, list_count);
     end
   endtask
-
-  function automatic void memory_defaults();
-    memory.read_latency_min = 4;
-    memory.read_latency_max = 30;
-    memory.write_latency_min = 2;
-    memory.write_latency_max = 20;
-    memory.ar_ready_percent = 100;
-    memory.aw_ready_percent = 100;
-    memory.w_ready_percent = 100;
-    memory.r_gap_percent = 0;
-    memory.b_gap_percent = 0;
-    memory.interleave = 0;
-    memory.in_order = 0;
-    memory.read_error_permille = 0;
-    memory.write_error_permille = 0;
-    memory.issue_copy_for.delete();
-    memory.read_latency_of.delete();
-    memory.write_latency_of.delete();
-    memory.read_errors_for.delete();
-    memory.write_errors_for.delete();
-  endfunction
-
-  function automatic void memory_rough();
-    memory.read_latency_min = 1;
-    memory.read_latency_max = 90;
-    memory.write_latency_min = 1;
-    memory.write_latency_max = 60;
-    memory.ar_ready_percent = 60;
-    memory.aw_ready_percent = 60;
-    memory.w_ready_percent = 60;
-    memory.r_gap_percent = 25;
-    memory.b_gap_percent = 25;
-    memory.interleave = 1;
-  endfunction
-
-  function automatic real rate(int first, int count);
-    if (arrival_cycles.size() <= first + count) begin
-      fail($sformatf("only %0d arrivals recorded for a rate over %0d", arrival_cycles.size(), first + count));
-      return 0.0;
-    end
-    return real'(arrival_cycles[first + count] - arrival_cycles[first]) / real'(count);
-  endfunction
 
   // WORKLOAD
   // Sixty-four lists, matches evenly in the first and second cached block.
@@ -842,7 +910,7 @@ module tme_tb;
     memory.read_latency_max = 60;
     memory.write_latency_min = 10;
     memory.write_latency_max = 40;
-    for (int l = 0; l < 64; l++) build_list(l, 16);
+    for (int l = 0; l < 64; l++) bench::build_list(l, 16);
     quiet_check();
 
     foreach (order[i]) order[i] = i;
@@ -854,12 +922,12 @@ module tme_tb;
       int position;
       list = order[i % 64];
       position = claims[list].size() > 1 && percent() < 50 ? 1 : 0;
-      send_key(list, take_claim(list, position));
+      bench::send_key(list, bench::take_claim(list, position));
     end
     wait_sent();
     record_arrivals = 0;
     quiet_check();
-    $display("FIGURE cycles_per_arrival %0.3f", rate(warm, measured));
+    $display("FIGURE cycles_per_arrival %0.3f", bench::rate(warm, measured));
   endtask
 
   // LATENCY AND LIMITS
@@ -878,10 +946,36 @@ module tme_tb;
     while (background_on) begin
       if (!background_hold)
         for (int l = 0; l < 12; l++)
-          if (model.outstanding(l) + queued[l] < background_depth && send_queue.size() < 4) send_key(l, miss_key());
+          if (model.outstanding(l) + queued[l] < background_depth && send_queue.size() < 4)
+            bench::send_key(l, bench::miss_key());
       @(posedge clk);
     end
     background_running--;
+  endtask
+
+  // An empty skid buffer takes two items on consecutive edges, whichever of its entries is next.
+  task automatic arrival_pairs();
+    for (int l = 460; l < 462; l++) begin
+      bench::build_list(l, 1, 4'hf, STYLE_UNIQUE, 0);
+      bench::send_key(l, bench::miss_key());
+    end
+    quiet_check();
+    for (int round = 0; round < 4; round++) begin
+      bench::send_key(460, bench::miss_key());
+      quiet_check();
+      record_arrivals = 1;
+      arrival_cycles.delete();
+      bench::send_key(460, bench::miss_key());
+      bench::send_key(461, bench::miss_key());
+      wait_sent();
+      record_arrivals = 0;
+      if (arrival_cycles.size() != 2)
+        bench::fail($sformatf("%0d arrivals recorded, expected 2", arrival_cycles.size()));
+      else if (arrival_cycles[1] - arrival_cycles[0] != 1)
+        bench::fail($sformatf("two items offered back to back to an empty skid buffer were taken %0d cycles apart",
+                              arrival_cycles[1] - arrival_cycles[0]));
+      quiet_check();
+    end
   endtask
 
   task automatic test_latency();
@@ -892,11 +986,11 @@ module tme_tb;
     memory.read_latency_max = 60;
 
     // Hit latency under load
-    for (int l = 0; l < 12; l++) build_list(l, 8, 4'hf, STYLE_UNIQUE, 0);
-    for (int l = 16; l < 40; l++) build_list(l, 1);
+    for (int l = 0; l < 12; l++) bench::build_list(l, 8, 4'hf, STYLE_UNIQUE, 0);
+    for (int l = 16; l < 40; l++) bench::build_list(l, 1);
     quiet_check();
-    for (int l = 0; l < 12; l++) send_key(l, miss_key());
-    for (int l = 16; l < 40; l++) send_key(l, take_claim(l, 0));
+    for (int l = 0; l < 12; l++) bench::send_key(l, bench::miss_key());
+    for (int l = 16; l < 40; l++) bench::send_key(l, bench::take_claim(l, 0));
     quiet_check();
     cached_reads = memory.reads_done;
 
@@ -917,7 +1011,7 @@ module tme_tb;
         probe_list = l;
         probe_accept_cycle = -1;
         for (int b = 0; b < 12; b++) loaded += model.outstanding(b);
-        send_key(l, take_claim(l, 0), 0, STATUS_MATCH, -1, 1);
+        bench::send_key(l, bench::take_claim(l, 0), 0, STATUS_MATCH, -1, 1);
         wait_sent();
         background_hold = 0;
         while (model.outstanding(l) != 0) @(posedge clk);
@@ -927,7 +1021,8 @@ module tme_tb;
     foreach (probe_latency[i]) if (probe_latency[i] > worst) worst = probe_latency[i];
     $display("hit latency over %0d probes, %0.1f walks in flight on average, %0d cycles at most",
              probe_latency.size(), real'(loaded) / 48.0, worst);
-    if (probe_latency.size() != 48) fail($sformatf("%0d probe latencies recorded, expected 48", probe_latency.size()));
+    if (probe_latency.size() != 48)
+      bench::fail($sformatf("%0d probe latencies recorded, expected 48", probe_latency.size()));
 
     // The same with items queued at the arrival port and parked behind the walks
     background_depth = 2;
@@ -935,7 +1030,7 @@ module tme_tb;
     for (int l = 16; l < 40; l++) begin
       probe_list = l;
       probe_accept_cycle = -1;
-      send_key(l, take_claim(l, 0), 0, STATUS_MATCH, -1, 1);
+      bench::send_key(l, bench::take_claim(l, 0), 0, STATUS_MATCH, -1, 1);
       wait_sent();
       while (model.outstanding(l) != 0) @(posedge clk);
       cycles($urandom_range(20, 3));
@@ -946,8 +1041,8 @@ module tme_tb;
 
     // The 120 blocks fit the cache, which nothing else has used since reset, so every step is a hit.
     if (memory.reads_done != cached_reads)
-      fail($sformatf("%0d host reads while every block of the hit-latency lists was cached",
-                     memory.reads_done - cached_reads));
+      bench::fail($sformatf("%0d host reads while every block of the hit-latency lists was cached",
+                            memory.reads_done - cached_reads));
     begin
       int busy;
       busy = 0;
@@ -956,18 +1051,18 @@ module tme_tb;
                probe_latency.size());
     end
     $display("FIGURE hit_latency_cycles %0d", worst);
-    if (worst > 8) fail($sformatf("hit latency %0d cycles, the limit is 8", worst));
+    if (worst > 8) bench::fail($sformatf("hit latency %0d cycles, the limit is 8", worst));
 
     // Every match in the second block
     for (int l = 64; l < 128; l++) begin
       block_t head;
-      head = write_block(l, 4'hf, STYLE_UNIQUE);
-      send_setup(l, head, 4'hf);
+      head = bench::write_block(l, 4'hf, STYLE_UNIQUE);
+      bench::send_setup(l, head, 4'hf);
       for (int b = 0; b < 7; b++) begin
         block_t block;
-        block = write_block(l, 4'hf, STYLE_UNIQUE);
-        add_claims(l, block, 4'hf);
-        send_append(l, block, 4'hf);
+        block = bench::write_block(l, 4'hf, STYLE_UNIQUE);
+        bench::add_claims(l, block, 4'hf);
+        bench::send_append(l, block, 4'hf);
       end
     end
     quiet_check();
@@ -977,29 +1072,32 @@ module tme_tb;
       order.shuffle();
       record_arrivals = 1;
       arrival_cycles.delete();
-      for (int i = 0; i <= 1280; i++) send_key(order[i % 64], take_claim(order[i % 64], 0));
+      for (int i = 0; i <= 1280; i++) bench::send_key(order[i % 64], bench::take_claim(order[i % 64], 0));
       wait_sent();
       record_arrivals = 0;
       quiet_check();
-      $display("FIGURE second_slot_cycles_per_arrival %0.3f", rate(256, 1024));
+      $display("FIGURE second_slot_cycles_per_arrival %0.3f", bench::rate(256, 1024));
     end
 
     // One list of cached blocks, which also fills the park store
-    build_list(200, 84);
-    send_key(200, miss_key());
+    bench::build_list(200, 84);
+    bench::send_key(200, bench::miss_key());
     quiet_check();
     watch_list = 200;
     most_outstanding = 0;
     record_arrivals = 1;
     arrival_cycles.delete();
-    for (int i = 0; i < 320; i++) send_key(200, take_claim(200, 0));
+    for (int i = 0; i < 320; i++) bench::send_key(200, bench::take_claim(200, 0));
     wait_sent();
     record_arrivals = 0;
     quiet_check();
     watch_list = -1;
     $display("single list: %0d items outstanding at most", most_outstanding);
-    if (most_outstanding < 64) fail($sformatf("single-list run held %0d items, the park store holds 64", most_outstanding));
-    $display("FIGURE single_list_cycles_per_arrival %0.3f", rate(100, 200));
+    if (most_outstanding < 64)
+      bench::fail($sformatf("single-list run held %0d items, the park store holds 64", most_outstanding));
+    $display("FIGURE single_list_cycles_per_arrival %0.3f", bench::rate(100, 200));
+
+    arrival_pairs();
   endtask
 
   // DIRECTED HAZARDS
@@ -1011,9 +1109,9 @@ module tme_tb;
       block_t first, second;
       image_t data;
       list = 50 + round;
-      shared = miss_key();
-      first = write_block(list, 4'hf, STYLE_UNIQUE);
-      second = write_block(list, 4'hf, STYLE_UNIQUE);
+      shared = bench::miss_key();
+      first = bench::write_block(list, 4'hf, STYLE_UNIQUE);
+      second = bench::write_block(list, 4'hf, STYLE_UNIQUE);
       // Every entry of both blocks carries the same key.
       for (int b = 0; b < 2; b++) begin
         block_t block;
@@ -1028,23 +1126,23 @@ module tme_tb;
         actual.put(block, data);
         model.software_write(block, data, list);
       end
-      send_setup(list, first, 4'hf);
-      send_append(list, second, 4'hf);
+      bench::send_setup(list, first, 4'hf);
+      bench::send_append(list, second, 4'hf);
       quiet_check();
       if (round % 2 == 1) begin
-        send_key(list, miss_key());
+        bench::send_key(list, bench::miss_key());
         quiet_check();
       end
-      send_key(list, shared);
-      send_key(list, shared, round % 4);
-      if (round >= 8) send_key(list, shared, (round / 2) % 3);
+      bench::send_key(list, shared);
+      bench::send_key(list, shared, round % 4);
+      if (round >= 8) bench::send_key(list, shared, (round / 2) % 3);
       if (round % 3 == 0) begin
         block_t block;
-        block = write_block(list, 4'hf, STYLE_UNIQUE);
-        send_append(list, block, 4'hf);
-        send_key(list, made_keys[2]);
+        block = bench::write_block(list, 4'hf, STYLE_UNIQUE);
+        bench::send_append(list, block, 4'hf);
+        bench::send_key(list, made_keys[2]);
       end
-      for (int k = 0; k < 8; k++) send_key(list, shared, k % 2);
+      for (int k = 0; k < 8; k++) bench::send_key(list, shared, k % 2);
       quiet_check();
     end
     $display("same-list acceptance gaps: 1 cycle %0d, 2 cycles %0d, 3 cycles %0d",
@@ -1058,24 +1156,24 @@ module tme_tb;
       key_t deep[$];
       flood = round + 1;
       for (int l = 40; l < 44; l++) begin
-        build_list(l, 3);
-        send_key(l, miss_key());
+        bench::build_list(l, 3);
+        bench::send_key(l, bench::miss_key());
       end
       quiet_check();
       for (int l = 300; l < 364; l++) begin
-        build_list(l, flood, 4'hf, STYLE_UNIQUE, 0);
-        send_key(l, miss_key());
+        bench::build_list(l, flood, 4'hf, STYLE_UNIQUE, 0);
+        bench::send_key(l, bench::miss_key());
       end
       quiet_check();
       for (int l = 40; l < 44; l++) begin
-        send_key(l, take_claim(l, claims[l].size() - 1));
-        send_key(l, take_claim(l, 1));
-        send_key(l, take_claim(l, 0));
-        send_key(l, miss_key());
+        bench::send_key(l, bench::take_claim(l, claims[l].size() - 1));
+        bench::send_key(l, bench::take_claim(l, 1));
+        bench::send_key(l, bench::take_claim(l, 0));
+        bench::send_key(l, bench::miss_key());
       end
       quiet_check();
-      for (int l = 40; l < 44; l++) send_flush(l);
-      for (int l = 300; l < 364; l++) send_flush(l);
+      for (int l = 40; l < 44; l++) bench::send_flush(l);
+      for (int l = 300; l < 364; l++) bench::send_flush(l);
       quiet_check();
       for (int l = 40; l < 44; l++) claims[l].delete();
     end
@@ -1087,21 +1185,21 @@ module tme_tb;
       block_t head, tail, added;
       key_t tail_key, added_key, head_key;
       list = 70 + round;
-      head = write_block(list, 4'hf, STYLE_UNIQUE);
+      head = bench::write_block(list, 4'hf, STYLE_UNIQUE);
       head_key = made_keys[2];
-      tail = write_block(list, 4'b0100, STYLE_UNIQUE);
+      tail = bench::write_block(list, 4'b0100, STYLE_UNIQUE);
       tail_key = made_keys[2];
-      send_setup(list, head, 4'hf);
-      send_append(list, tail, 4'b0100);
-      if (round % 2 == 0) send_key(list, miss_key());
+      bench::send_setup(list, head, 4'hf);
+      bench::send_append(list, tail, 4'b0100);
+      if (round % 2 == 0) bench::send_key(list, bench::miss_key());
       quiet_check();
-      added = write_block(list, 4'hf, STYLE_UNIQUE);
+      added = bench::write_block(list, 4'hf, STYLE_UNIQUE);
       added_key = made_keys[1];
-      send_key(list, tail_key);
-      send_append(list, added, 4'hf, round / 2);
-      send_key(list, added_key);
-      send_key(list, head_key);
-      send_key(list, tail_key);
+      bench::send_key(list, tail_key);
+      bench::send_append(list, added, 4'hf, round / 2);
+      bench::send_key(list, added_key);
+      bench::send_key(list, head_key);
+      bench::send_key(list, tail_key);
       quiet_check();
     end
   endtask
@@ -1116,23 +1214,23 @@ module tme_tb;
       list = 80 + round;
       only = round % 4;
       mask = 4'b1 << only;
-      first = write_block(list, round >= 4 ? mask : 4'hf, STYLE_UNIQUE);
+      first = bench::write_block(list, round >= 4 ? mask : 4'hf, STYLE_UNIQUE);
       first_key = made_keys[only];
-      middle = write_block(list, mask, STYLE_UNIQUE);
+      middle = bench::write_block(list, mask, STYLE_UNIQUE);
       middle_key = made_keys[only];
-      last = write_block(list, 4'hf, STYLE_UNIQUE);
+      last = bench::write_block(list, 4'hf, STYLE_UNIQUE);
       last_key = made_keys[3 - only];
-      send_setup(list, first, round >= 4 ? mask : 4'hf);
-      send_append(list, middle, mask);
-      send_append(list, last, 4'hf);
-      send_key(list, miss_key());
+      bench::send_setup(list, first, round >= 4 ? mask : 4'hf);
+      bench::send_append(list, middle, mask);
+      bench::send_append(list, last, 4'hf);
+      bench::send_key(list, bench::miss_key());
       quiet_check();
-      send_key(list, middle_key);
-      send_key(list, middle_key, round % 3);
-      send_key(list, last_key);
-      send_key(list, middle_key);
-      send_key(list, first_key);
-      send_key(list, last_key);
+      bench::send_key(list, middle_key);
+      bench::send_key(list, middle_key, round % 3);
+      bench::send_key(list, last_key);
+      bench::send_key(list, middle_key);
+      bench::send_key(list, first_key);
+      bench::send_key(list, last_key);
       quiet_check();
     end
   endtask
@@ -1145,47 +1243,47 @@ module tme_tb;
       logic [3:0] head_mask;
       list = 90 + round;
       head_mask = round % 2 == 0 ? 4'hf : 4'b0001;
-      head = write_block(list, head_mask, STYLE_UNIQUE);
+      head = bench::write_block(list, head_mask, STYLE_UNIQUE);
       head_key = made_keys[0];
-      next = write_block(list, 4'hf, STYLE_UNIQUE);
+      next = bench::write_block(list, 4'hf, STYLE_UNIQUE);
       next_key = made_keys[1];
-      after = write_block(list, 4'hf, STYLE_UNIQUE);
+      after = bench::write_block(list, 4'hf, STYLE_UNIQUE);
       after_key = made_keys[2];
       memory.read_latency_of[next] = 300 + 60 * round;
       memory.read_latency_of[after] = 150;
-      send_setup(list, head, head_mask);
-      send_append(list, next, 4'hf);
-      send_append(list, after, 4'hf);
+      bench::send_setup(list, head, head_mask);
+      bench::send_append(list, next, 4'hf);
+      bench::send_append(list, after, 4'hf);
       quiet_check();
-      send_key(list, head_key);
+      bench::send_key(list, head_key);
       // Other lists take over the contexts while the read of the next block is out.
       for (int l = 0; l < 24; l++) begin
         block_t block;
-        block = write_block(110 + l, 4'hf, STYLE_UNIQUE);
-        send_setup(110 + l, block, 4'hf);
-        send_key(110 + l, made_keys[$urandom_range(3, 0)]);
+        block = bench::write_block(110 + l, 4'hf, STYLE_UNIQUE);
+        bench::send_setup(110 + l, block, 4'hf);
+        bench::send_key(110 + l, made_keys[$urandom_range(3, 0)]);
       end
       cycles(40 * round);
-      send_key(list, next_key);
-      send_key(list, after_key);
-      send_key(list, miss_key());
+      bench::send_key(list, next_key);
+      bench::send_key(list, after_key);
+      bench::send_key(list, bench::miss_key());
       quiet_check();
       memory.read_latency_of.delete();
-      for (int l = 0; l < 24; l++) send_flush(110 + l);
+      for (int l = 0; l < 24; l++) bench::send_flush(110 + l);
       quiet_check();
     end
 
     // Read-ahead four deep behind a slow host
     memory.read_latency_min = 150;
     memory.read_latency_max = 300;
-    for (int l = 140; l < 148; l++) build_list(l, 8);
+    for (int l = 140; l < 148; l++) bench::build_list(l, 8);
     quiet_check();
-    for (int l = 140; l < 148; l++) send_key(l, take_claim(l, 0));
+    for (int l = 140; l < 148; l++) bench::send_key(l, bench::take_claim(l, 0));
     cycles(100);
-    for (int l = 140; l < 148; l++) send_key(l, take_claim(l, claims[l].size() - 1));
-    for (int l = 140; l < 148; l++) send_key(l, take_claim(l, 2));
+    for (int l = 140; l < 148; l++) bench::send_key(l, bench::take_claim(l, claims[l].size() - 1));
+    for (int l = 140; l < 148; l++) bench::send_key(l, bench::take_claim(l, 2));
     quiet_check();
-    memory_defaults();
+    bench::memory_defaults();
   endtask
 
   task automatic cached_tail_append();
@@ -1194,15 +1292,15 @@ module tme_tb;
       block_t added;
       key_t added_key;
       list = 150 + round;
-      build_list(list, 1 + round % 3);
-      send_key(list, miss_key());
+      bench::build_list(list, 1 + round % 3);
+      bench::send_key(list, bench::miss_key());
       quiet_check();
-      added = write_block(list, 4'hf, STYLE_UNIQUE);
+      added = bench::write_block(list, 4'hf, STYLE_UNIQUE);
       added_key = made_keys[round % 4];
-      send_append(list, added, 4'hf, round % 2);
-      if (round >= 4) send_key(list, miss_key());
-      send_key(list, added_key);
-      send_key(list, take_claim(list, 0));
+      bench::send_append(list, added, 4'hf, round % 2);
+      if (round >= 4) bench::send_key(list, bench::miss_key());
+      bench::send_key(list, added_key);
+      bench::send_key(list, bench::take_claim(list, 0));
       quiet_check();
     end
   endtask
@@ -1214,29 +1312,29 @@ module tme_tb;
       key_t keys_head[4];
       key_t next_key;
       list = 160 + round;
-      head = write_block(list, 4'hf, STYLE_UNIQUE);
+      head = bench::write_block(list, 4'hf, STYLE_UNIQUE);
       foreach (keys_head[k]) keys_head[k] = made_keys[k];
-      next = write_block(list, 4'hf, STYLE_UNIQUE);
+      next = bench::write_block(list, 4'hf, STYLE_UNIQUE);
       next_key = made_keys[0];
-      send_setup(list, head, 4'hf);
-      send_append(list, next, 4'hf);
-      send_key(list, miss_key());
+      bench::send_setup(list, head, 4'hf);
+      bench::send_append(list, next, 4'hf);
+      bench::send_key(list, bench::miss_key());
       quiet_check();
       memory.write_errors_for[head] = 1;
       memory.write_latency_of[head] = 4 + 5 * round;
-      send_key(list, keys_head[0]);
-      for (int k = 1; k < 4; k++) send_key(list, keys_head[k], round % 3);
-      send_key(list, next_key);
-      send_key(list, miss_key());
+      bench::send_key(list, keys_head[0]);
+      for (int k = 1; k < 4; k++) bench::send_key(list, keys_head[k], round % 3);
+      bench::send_key(list, next_key);
+      bench::send_key(list, bench::miss_key());
       wait_idle();
       cycles(300);
-      send_key(list, miss_key(), 0, STATUS_ERROR, ERROR_FAILED);
-      send_append(list, write_block(list, 4'hf, STYLE_UNIQUE), 4'hf, 0, STATUS_ERROR, ERROR_FAILED);
+      bench::send_key(list, bench::miss_key(), 0, STATUS_ERROR, ERROR_FAILED);
+      bench::send_append(list, bench::write_block(list, 4'hf, STYLE_UNIQUE), 4'hf, 0, STATUS_ERROR, ERROR_FAILED);
       begin
         block_t fresh;
-        fresh = write_block(list, 4'hf, STYLE_UNIQUE);
-        send_setup(list, fresh, 4'hf);
-        send_key(list, made_keys[1], 0, STATUS_MATCH, 1);
+        fresh = bench::write_block(list, 4'hf, STYLE_UNIQUE);
+        bench::send_setup(list, fresh, 4'hf);
+        bench::send_key(list, made_keys[1], 0, STATUS_MATCH, 1);
       end
       quiet_check();
       memory.write_latency_of.delete();
@@ -1250,40 +1348,42 @@ module tme_tb;
       block_t tail, added;
       key_t added_key;
       list = 176 + round;
-      build_list(list, 1 + round % 2, 4'hf, STYLE_UNIQUE, 0);
-      send_key(list, miss_key());
+      bench::build_list(list, 1 + round % 2, 4'hf, STYLE_UNIQUE, 0);
+      bench::send_key(list, bench::miss_key());
       quiet_check();
       tail = model.lists[list].blocks[model.lists[list].blocks.size() - 1];
       memory.write_errors_for[tail] = 1;
       memory.write_latency_of[tail] = 40 + 60 * round;
-      added = write_block(list, 4'hf, STYLE_UNIQUE);
+      added = bench::write_block(list, 4'hf, STYLE_UNIQUE);
       added_key = made_keys[1];
-      send_append(list, added, 4'hf);
-      send_key(list, added_key, round / 2);
-      send_key(list, miss_key());
+      bench::send_append(list, added, 4'hf);
+      bench::send_key(list, added_key, round / 2);
+      bench::send_key(list, bench::miss_key());
       wait_idle();
       cycles(300);
-      send_key(list, added_key, 0, STATUS_ERROR, ERROR_FAILED);
+      bench::send_key(list, added_key, 0, STATUS_ERROR, ERROR_FAILED);
       quiet_check();
       memory.write_latency_of.delete();
     end
   endtask
 
   task automatic park_full();
-    build_list(210, 40);
+    bench::build_list(210, 40);
     quiet_check();
     watch_list = 210;
     most_outstanding = 0;
     cpl_ready_percent = 0;
-    for (int i = 0; i < 120; i++) send_key(210, take_claim(210, 0));
+    for (int i = 0; i < 120; i++) bench::send_key(210, bench::take_claim(210, 0));
     cycles(1500);
-    if (arr_ready !== 1'b0) fail("arr_ready still high with the completion port stalled and the park store full");
+    if (arr_ready !== 1'b0)
+      bench::fail("arr_ready still high with the completion port stalled and the park store full");
     cpl_ready_percent = 100;
     wait_sent();
     quiet_check();
     watch_list = -1;
     $display("park store: %0d items outstanding on one list at most", most_outstanding);
-    if (most_outstanding < 64) fail($sformatf("park run held %0d items, the park store holds 64", most_outstanding));
+    if (most_outstanding < 64)
+      bench::fail($sformatf("park run held %0d items, the park store holds 64", most_outstanding));
   endtask
 
   task automatic head_block_reuse();
@@ -1293,25 +1393,25 @@ module tme_tb;
       block_t head;
       image_t data;
       list = 180 + round;
-      head = write_block(list, round % 2 == 0 ? 4'hf : 4'b0001, STYLE_UNIQUE);
-      send_setup(list, head, round % 2 == 0 ? 4'hf : 4'b0001);
-      send_key(list, miss_key());
+      head = bench::write_block(list, round % 2 == 0 ? 4'hf : 4'b0001, STYLE_UNIQUE);
+      bench::send_setup(list, head, round % 2 == 0 ? 4'hf : 4'b0001);
+      bench::send_key(list, bench::miss_key());
       quiet_check();
       if (round % 2 == 0) begin
         core_reset(4);
-        if (round == 2) send_setup(list, '0, 4'b0);
+        if (round == 2) bench::send_setup(list, '0, 4'b0);
       end else begin
-        send_key(list, made_keys[0]);
-        send_flush(list);
-        send_setup(list, '0, 4'b0);
+        bench::send_key(list, made_keys[0]);
+        bench::send_flush(list);
+        bench::send_setup(list, '0, 4'b0);
         quiet_check();
       end
-      prefer_block(head);
-      head = write_block(list, 4'hf, STYLE_UNIQUE);
-      if (round < 2) send_setup(list, head, 4'hf);
-      else send_append(list, head, 4'hf);
-      send_key(list, made_keys[1], 0, round == 3 ? STATUS_MATCH : -1);
-      send_key(list, made_keys[2], 0, round == 3 ? STATUS_MATCH : -1);
+      bench::prefer_block(head);
+      head = bench::write_block(list, 4'hf, STYLE_UNIQUE);
+      if (round < 2) bench::send_setup(list, head, 4'hf);
+      else bench::send_append(list, head, 4'hf);
+      bench::send_key(list, made_keys[1], 0, round == 3 ? STATUS_MATCH : -1);
+      bench::send_key(list, made_keys[2], 0, round == 3 ? STATUS_MATCH : -1);
       quiet_check();
     end
   endtask
@@ -1324,28 +1424,29 @@ module tme_tb;
       key_t head_key;
       first = 190 + 2 * round;
       second = 191 + 2 * round;
-      head = write_block(first, 4'hf, STYLE_UNIQUE);
+      head = bench::write_block(first, 4'hf, STYLE_UNIQUE);
       head_key = made_keys[round];
-      next = write_block(first, 4'hf, STYLE_UNIQUE);
-      send_setup(first, head, 4'hf);
-      send_append(first, next, 4'hf);
+      next = bench::write_block(first, 4'hf, STYLE_UNIQUE);
+      bench::send_setup(first, head, 4'hf);
+      bench::send_append(first, next, 4'hf);
       quiet_check();
 
       memory.read_latency_of[next] = 1500;
       if (round % 2 == 1) memory.issue_copy_for[next] = 1;
-      send_key(first, head_key, 0, STATUS_MATCH, round);
+      bench::send_key(first, head_key, 0, STATUS_MATCH, round);
       wait_read_issued(next);
-      send_flush(first);
+      bench::send_flush(first);
       wait_list_done(first);
-      if (!memory.read_pending(next)) fail($sformatf("read-ahead of block %h returned before the flush was done", next));
+      if (!memory.read_pending(next))
+        bench::fail($sformatf("read-ahead of block %h returned before the flush was done", next));
 
-      prefer_block(next);
-      next = write_block(second, 4'hf, STYLE_UNIQUE);
-      send_setup(second, next, 4'hf);
-      send_key(second, made_keys[1], 0, STATUS_MATCH, 1);
-      if (round >= 2) send_key(first, head_key, 0, STATUS_ERROR, ERROR_NOT_SET_UP);
+      bench::prefer_block(next);
+      next = bench::write_block(second, 4'hf, STYLE_UNIQUE);
+      bench::send_setup(second, next, 4'hf);
+      bench::send_key(second, made_keys[1], 0, STATUS_MATCH, 1);
+      if (round >= 2) bench::send_key(first, head_key, 0, STATUS_ERROR, ERROR_NOT_SET_UP);
       quiet_check();
-      memory_defaults();
+      bench::memory_defaults();
     end
   endtask
 
@@ -1356,30 +1457,31 @@ module tme_tb;
       block_t head, next;
       key_t head_key, old_key;
       list = 198 + round;
-      head = write_block(list, 4'hf, STYLE_UNIQUE);
+      head = bench::write_block(list, 4'hf, STYLE_UNIQUE);
       head_key = made_keys[3 - round];
-      next = write_block(list, 4'hf, STYLE_UNIQUE);
+      next = bench::write_block(list, 4'hf, STYLE_UNIQUE);
       old_key = made_keys[round];
-      send_setup(list, head, 4'hf);
-      send_append(list, next, 4'hf);
+      bench::send_setup(list, head, 4'hf);
+      bench::send_append(list, next, 4'hf);
       quiet_check();
 
       memory.read_latency_of[next] = 1200;
       memory.issue_copy_for[next] = 1;
-      send_key(list, head_key, 0, STATUS_MATCH, 3 - round);
+      bench::send_key(list, head_key, 0, STATUS_MATCH, 3 - round);
       wait_read_issued(next);
-      send_flush(list);
+      bench::send_flush(list);
       wait_list_done(list);
-      if (!memory.read_pending(next)) fail($sformatf("read-ahead of block %h returned before the flush was done", next));
+      if (!memory.read_pending(next))
+        bench::fail($sformatf("read-ahead of block %h returned before the flush was done", next));
 
-      prefer_block(next);
-      next = write_block(list, 4'b0011, STYLE_UNIQUE);
-      send_setup(list, next, 4'b0011);
-      if (round >= 2) send_key(list, old_key, 0, STATUS_NO_MATCH);
-      send_key(list, made_keys[round % 2], 0, STATUS_MATCH, round % 2);
-      send_key(list, made_keys[1 - round % 2], 0, STATUS_MATCH, 1 - round % 2);
+      bench::prefer_block(next);
+      next = bench::write_block(list, 4'b0011, STYLE_UNIQUE);
+      bench::send_setup(list, next, 4'b0011);
+      if (round >= 2) bench::send_key(list, old_key, 0, STATUS_NO_MATCH);
+      bench::send_key(list, made_keys[round % 2], 0, STATUS_MATCH, round % 2);
+      bench::send_key(list, made_keys[1 - round % 2], 0, STATUS_MATCH, 1 - round % 2);
       quiet_check();
-      memory_defaults();
+      bench::memory_defaults();
     end
   endtask
 
@@ -1397,24 +1499,24 @@ module tme_tb;
         list = 400 + 16 * variant + gap;
 
         // 0: no list-state write, 1: the head is emptied, 2: the tail mask changes
-        head = write_block(list, variant == 1 ? 4'b0001 : 4'hf, STYLE_UNIQUE);
+        head = bench::write_block(list, variant == 1 ? 4'b0001 : 4'hf, STYLE_UNIQUE);
         first_key = made_keys[0];
         second_key = made_keys[1];
         second_entry = 1;
-        send_setup(list, head, variant == 1 ? 4'b0001 : 4'hf);
+        bench::send_setup(list, head, variant == 1 ? 4'b0001 : 4'hf);
         if (variant != 2) begin
-          tail = write_block(list, 4'hf, STYLE_UNIQUE);
+          tail = bench::write_block(list, 4'hf, STYLE_UNIQUE);
           second_key = made_keys[2];
           second_entry = 2;
-          send_append(list, tail, 4'hf);
+          bench::send_append(list, tail, 4'hf);
         end
-        send_key(list, miss_key());
+        bench::send_key(list, bench::miss_key());
         quiet_check();
 
-        send_key(list, first_key, 0, STATUS_MATCH, 0);
+        bench::send_key(list, first_key, 0, STATUS_MATCH, 0);
         wait_sent();
         first_cycle = last_accept_cycle[list];
-        send_key(list, second_key, gap, STATUS_MATCH, second_entry);
+        bench::send_key(list, second_key, gap, STATUS_MATCH, second_entry);
         wait_sent();
         second_cycle = last_accept_cycle[list];
         if (second_cycle - first_cycle < 16) seen[int'(second_cycle - first_cycle)]++;
@@ -1422,7 +1524,7 @@ module tme_tb;
       end
     $display("release race: acceptance gaps 1 to 15: %p", seen);
     for (int g = 2; g <= 10; g++)
-      if (seen[g] == 0) fail($sformatf("release race never accepted two items %0d cycles apart", g));
+      if (seen[g] == 0) bench::fail($sformatf("release race never accepted two items %0d cycles apart", g));
   endtask
 
   // Walks launch back to back on cached heads in the order in which they were filled, while one walk down
@@ -1433,7 +1535,7 @@ module tme_tb;
     for (int round = 0; round < 2; round++) begin
       int reads_before;
       core_reset(4, 0);
-      memory_defaults();
+      bench::memory_defaults();
       memory.in_order = 1;
       memory.read_latency_min = 8;
       memory.read_latency_max = 8;
@@ -1441,29 +1543,108 @@ module tme_tb;
       memory.write_latency_max = 4;
 
       // One cached head per slot
-      build_list(0, 64, 4'b0111, STYLE_UNIQUE, 0);
+      bench::build_list(0, 64, 4'b0111, STYLE_UNIQUE, 0);
       for (int l = 256; l < 512; l++) begin
         block_t head;
-        head = write_block(l, 4'hf, STYLE_UNIQUE);
-        add_claims(l, head, 4'hf);
-        send_setup(l, head, 4'hf);
+        head = bench::write_block(l, 4'hf, STYLE_UNIQUE);
+        bench::add_claims(l, head, 4'hf);
+        bench::send_setup(l, head, 4'hf);
       end
-      for (int l = 256; l < 512; l++) send_key(l, miss_key());
+      for (int l = 256; l < 512; l++) bench::send_key(l, bench::miss_key());
       quiet_check();
 
       memory.read_latency_min = 16 + 8 * round;
       memory.read_latency_max = 16 + 8 * round;
       reads_before = memory.reads_done;
-      send_key(0, miss_key());
+      bench::send_key(0, bench::miss_key());
       for (int l = 256; l < 512; l++) begin
-        send_key(l, take_claim(l, 0), 0, STATUS_MATCH);
+        bench::send_key(l, bench::take_claim(l, 0), 0, STATUS_MATCH);
         while (send_queue.size() > 8) @(posedge clk);
       end
       quiet_check();
       rereads[round] = memory.reads_done - reads_before - 64;
     end
     $display("victim race: heads read again after their slots were taken %p", rereads);
-    memory_defaults();
+    bench::memory_defaults();
+  endtask
+
+  // The hand rests on the cached head of an idle list while a new walk launches onto it, and a fill of a
+  // streaming walk is released at an offset swept over the launch. Every entry of the streaming list
+  // holds the streaming key and none is valid, so a fill that took the slot under the walk, and with it
+  // the walk's mask update, shows as a match.
+  task automatic victim_recheck();
+    int list_at [256];
+    block_t stream[$];
+    key_t stream_key;
+    int slot;
+    int refilled;
+    int reads_before;
+    core_reset(4, 0);
+    bench::memory_defaults();
+    memory.in_order = 1;
+    memory.read_latency_min = 8;
+    memory.read_latency_max = 8;
+    memory.write_latency_min = 2;
+    memory.write_latency_max = 4;
+
+    stream_key = bench::miss_key();
+    for (int b = 0; b < 40; b++) begin
+      block_t block;
+      block = bench::write_block(0, 4'b0000, STYLE_UNIQUE);
+      bench::give_key(0, block, stream_key);
+      stream.push_back(block);
+      if (b == 0) bench::send_setup(0, block, 4'b0000);
+      else bench::send_append(0, block, 4'b0000);
+    end
+    for (int l = 256; l < 512; l++) begin
+      block_t head;
+      head = bench::write_block(l, 4'hf, STYLE_UNIQUE);
+      bench::add_claims(l, head, 4'hf);
+      bench::send_setup(l, head, 4'hf);
+    end
+    quiet_check();
+
+    // One head per slot, in the order of their reads
+    memory.read_log.delete();
+    memory.log_reads = 1;
+    for (int l = 256; l < 512; l++) bench::send_key(l, bench::miss_key());
+    quiet_check();
+    memory.log_reads = 0;
+    if (memory.read_log.size() != 256) bench::fail($sformatf("%0d head reads, expected 256", memory.read_log.size()));
+    foreach (list_at[i]) list_at[i] = i < memory.read_log.size() ? model.owner[memory.read_log[i]] : 256;
+
+    // A fresh cache keeps all 256 heads, so a second pass reads nothing.
+    reads_before = memory.reads_done;
+    for (int l = 256; l < 512; l++) bench::send_key(l, bench::take_claim(l, 0), 0, STATUS_MATCH);
+    quiet_check();
+    if (memory.reads_done != reads_before)
+      bench::fail($sformatf("%0d heads read again with one cached head in every slot",
+                            memory.reads_done - reads_before));
+
+    foreach (stream[b]) memory.read_latency_of[stream[b]] = 1000000;
+    memory.reads_of.delete();
+    bench::send_key(0, stream_key, 0, STATUS_NO_MATCH);
+    slot = 0;
+    refilled = 0;
+    for (int step = 0; step < 32; step++) begin
+      int list;
+      wait_read_issued(stream[step]);
+      list = list_at[slot];
+      // The walk's write pins the head slot, so the next fill passes it whatever the timing.
+      memory.write_latency_of[claims[list][0].block] = 200;
+      @(posedge aclk);
+      memory.release_read(stream[step], 1);
+      cycles(step % 16);
+      bench::send_key(list, bench::take_claim(list, 0), 0, STATUS_MATCH);
+      wait_list_done(list);
+      if (memory.times_read(model.lists[list].blocks[0]) != 0) refilled++;
+      slot += 2;
+    end
+    memory.read_latency_of.delete();
+    foreach (stream[b]) memory.release_read(stream[b], 1);
+    quiet_check();
+    $display("victim recheck: %0d of 32 launches found their head slot refilled first", refilled);
+    bench::memory_defaults();
   endtask
 
   task automatic test_hazards();
@@ -1479,6 +1660,7 @@ module tme_tb;
     append_write_error();
     release_race();
     victim_race();
+    victim_recheck();
     read_ahead_across_flush();
     read_ahead_after_setup();
   endtask
@@ -1487,28 +1669,28 @@ module tme_tb;
   // Write errors on the lists of odd parity, so that a failed flag set for a neighbouring list shows.
   task automatic failed_flag_sweep();
     key_t kept [LISTS];
-    memory_defaults();
+    bench::memory_defaults();
     memory.write_latency_min = 2;
     memory.write_latency_max = 6;
     for (int l = 0; l < LISTS; l++) begin
       block_t head;
-      head = write_block(l, 4'hf, STYLE_UNIQUE);
+      head = bench::write_block(l, 4'hf, STYLE_UNIQUE);
       kept[l] = made_keys[1];
       if ($countones(l) % 2 == 1) memory.write_errors_for[head] = 1;
-      send_setup(l, head, 4'hf);
-      send_key(l, made_keys[0], 0, STATUS_MATCH, 0);
+      bench::send_setup(l, head, 4'hf);
+      bench::send_key(l, made_keys[0], 0, STATUS_MATCH, 0);
       while (send_queue.size() > 8) @(posedge clk);
     end
     quiet_check();
     cycles(300);
     for (int l = 0; l < LISTS; l++) begin
-      if ($countones(l) % 2 == 1) send_key(l, kept[l], 0, STATUS_ERROR, ERROR_FAILED);
-      else send_key(l, kept[l], 0, STATUS_MATCH, 1);
+      if ($countones(l) % 2 == 1) bench::send_key(l, kept[l], 0, STATUS_ERROR, ERROR_FAILED);
+      else bench::send_key(l, kept[l], 0, STATUS_MATCH, 1);
       while (send_queue.size() > 8) @(posedge clk);
     end
     quiet_check();
     for (int l = 0; l < LISTS; l++) begin
-      send_flush(l);
+      bench::send_flush(l);
       claims[l].delete();
       keys[l].delete();
     end
@@ -1517,19 +1699,19 @@ module tme_tb;
 
   // Misses pile up behind a stalled read address channel and fill the request crossing.
   task automatic read_address_stall();
-    memory_defaults();
+    bench::memory_defaults();
     for (int round = 0; round < 4; round++) begin
-      for (int l = 288; l < 312; l++) build_list(l, 3);
+      for (int l = 288; l < 312; l++) bench::build_list(l, 3);
       quiet_check();
       memory.ar_ready_percent = 0;
-      for (int l = 288; l < 312; l++) send_key(l, take_claim(l, claims[l].size() - 1), 0, STATUS_MATCH);
+      for (int l = 288; l < 312; l++) bench::send_key(l, bench::take_claim(l, claims[l].size() - 1), 0, STATUS_MATCH);
       cycles(150 + 100 * round);
       memory.ar_ready_percent = round % 2 == 0 ? 100 : 20;
-      for (int l = 288; l < 312; l++) send_key(l, take_claim(l, 0), 0, STATUS_MATCH);
+      for (int l = 288; l < 312; l++) bench::send_key(l, bench::take_claim(l, 0), 0, STATUS_MATCH);
       quiet_check();
       memory.ar_ready_percent = 100;
       for (int l = 288; l < 312; l++) begin
-        send_flush(l);
+        bench::send_flush(l);
         claims[l].delete();
       end
       quiet_check();
@@ -1540,7 +1722,7 @@ module tme_tb;
   // later rounds every list takes an append, and the appends go in as one run of writes, so that with the
   // extra misses the held writes and the waits reach every write row and read tag.
   task automatic slow_read_ahead();
-    memory_defaults();
+    bench::memory_defaults();
     for (int round = 0; round < 4; round++) begin
       key_t tail_keys [28];
       key_t added_keys [28];
@@ -1548,66 +1730,329 @@ module tme_tb;
         int list;
         block_t head, tail;
         list = 320 + i;
-        head = write_block(list, 4'hf, STYLE_UNIQUE);
-        add_claims(list, head, 4'hf);
-        tail = write_block(list, 4'hf, STYLE_UNIQUE);
+        head = bench::write_block(list, 4'hf, STYLE_UNIQUE);
+        bench::add_claims(list, head, 4'hf);
+        tail = bench::write_block(list, 4'hf, STYLE_UNIQUE);
         tail_keys[i] = made_keys[(i + round) % 4];
         memory.read_latency_of[tail] = 250 + 4 * i;
-        send_setup(list, head, 4'hf);
-        send_append(list, tail, 4'hf);
+        bench::send_setup(list, head, 4'hf);
+        bench::send_append(list, tail, 4'hf);
       end
-      for (int l = 348; l < 356; l++) build_list(l, 1);
+      for (int l = 348; l < 356; l++) bench::build_list(l, 1);
       quiet_check();
 
-      for (int i = 0; i < 28; i++) send_key(320 + i, take_claim(320 + i, 0), 0, STATUS_MATCH);
+      for (int i = 0; i < 28; i++) bench::send_key(320 + i, bench::take_claim(320 + i, 0), 0, STATUS_MATCH);
       wait_sent();
       cycles(60);
-      for (int l = 348; l < 356; l++) send_key(l, take_claim(l, 0), 0, STATUS_MATCH);
+      for (int l = 348; l < 356; l++) bench::send_key(l, bench::take_claim(l, 0), 0, STATUS_MATCH);
       for (int i = 0; i < 28; i++) begin
         int list;
         bit wait_only;
         list = 320 + i;
         wait_only = round < 2 && (i + round) % 2 == 0;
-        if (wait_only) send_key(list, tail_keys[i], 0, STATUS_MATCH, (i + round) % 4);
+        if (wait_only) bench::send_key(list, tail_keys[i], 0, STATUS_MATCH, (i + round) % 4);
         else begin
           block_t added;
-          added = write_block(list, 4'hf, STYLE_UNIQUE);
+          added = bench::write_block(list, 4'hf, STYLE_UNIQUE);
           added_keys[i] = made_keys[3];
-          send_append(list, added, 4'hf);
+          bench::send_append(list, added, 4'hf);
           if (round < 2) begin
-            send_key(list, added_keys[i], 0, STATUS_MATCH, 3);
-            send_key(list, tail_keys[i], 0, STATUS_MATCH, (i + round) % 4);
+            bench::send_key(list, added_keys[i], 0, STATUS_MATCH, 3);
+            bench::send_key(list, tail_keys[i], 0, STATUS_MATCH, (i + round) % 4);
           end
         end
       end
       if (round >= 2)
         for (int i = 0; i < 28; i++) begin
-          send_key(320 + i, added_keys[i], 0, STATUS_MATCH, 3);
-          send_key(320 + i, tail_keys[i], 0, STATUS_MATCH, (i + round) % 4);
+          bench::send_key(320 + i, added_keys[i], 0, STATUS_MATCH, 3);
+          bench::send_key(320 + i, tail_keys[i], 0, STATUS_MATCH, (i + round) % 4);
         end
       quiet_check();
-      memory_defaults();
+      bench::memory_defaults();
       for (int l = 320; l < 356; l++) begin
-        send_flush(l);
+        bench::send_flush(l);
         claims[l].delete();
       end
       quiet_check();
     end
   endtask
 
+  // A list is marked failed while a walk on it runs. The walk ends with error 1 when it next needs host
+  // data, whether it is waiting for a read at that point or later reaches a block that it must read again.
+  task automatic failed_during_walk();
+    bench::memory_defaults();
+
+    // Waiting for the read-ahead of the second block
+    for (int round = 0; round < 4; round++) begin
+      int list;
+      block_t head, next;
+      key_t head_key, next_key;
+      list = 360 + round;
+      head = bench::write_block(list, 4'hf, STYLE_UNIQUE);
+      head_key = made_keys[round];
+      next = bench::write_block(list, 4'hf, STYLE_UNIQUE);
+      next_key = made_keys[3 - round];
+      bench::send_setup(list, head, 4'hf);
+      bench::send_append(list, next, 4'hf);
+      quiet_check();
+      memory.write_errors_for[head] = 1;
+      memory.write_latency_of[head] = 150 + 40 * round;
+      memory.read_latency_of[next] = 700;
+      bench::send_key(list, head_key, 0, STATUS_MATCH, round);
+      bench::send_key(list, next_key, 0, STATUS_ERROR, ERROR_FAILED);
+      quiet_check();
+      bench::send_key(list, next_key, 0, STATUS_ERROR, ERROR_FAILED);
+      quiet_check();
+      bench::memory_defaults();
+    end
+
+    // Walking a long cached stretch towards an old tail that an append has left stale
+    for (int round = 0; round < 4; round++) begin
+      int list;
+      int tail_reads;
+      block_t head, tail, added;
+      key_t added_key;
+      list = 364 + round;
+      bench::build_list(list, 60);
+      bench::send_key(list, bench::miss_key());
+      quiet_check();
+      head = model.lists[list].blocks[0];
+      tail = model.lists[list].blocks[59];
+      added = bench::write_block(list, 4'hf, STYLE_UNIQUE);
+      added_key = made_keys[2];
+      bench::send_append(list, added, 4'hf);
+      quiet_check();
+      memory.write_errors_for[head] = 1;
+      memory.write_latency_of[head] = 20 + 20 * round;
+      tail_reads = memory.times_read(tail);
+      bench::send_key(list, bench::take_claim(list, 0), 0, STATUS_MATCH);
+      bench::send_key(list, added_key, 0, STATUS_ERROR, ERROR_FAILED);
+      quiet_check();
+      // In the early rounds the failure lands well before the walk reaches the old tail.
+      if (round < 2 && memory.times_read(tail) != tail_reads)
+        bench::fail($sformatf("list %0d: block %h read again after its list was marked failed", list, tail));
+      bench::memory_defaults();
+    end
+  endtask
+
+  // A read waits for room in the request crossing when a write of its block's link word is accepted,
+  // after the check made when the read was picked. Nine filler reads fill the crossing and the address
+  // register behind the stalled channel. The block has address bit 19 set in the first rounds.
+  task automatic stalled_read_hazard();
+    bench::memory_defaults();
+    for (int round = 0; round < 4; round++) begin
+      int list;
+      int first;
+      block_t head, tail, added;
+      key_t head_key, added_key;
+      list = 370 + round;
+      first = 380 + 9 * round;
+      head = bench::write_block(list, 4'hf, STYLE_UNIQUE);
+      head_key = made_keys[round];
+      if (round < 2) bench::prefer_address_bit(19);
+      tail = bench::write_block(list, 4'hf, STYLE_UNIQUE);
+      bench::send_setup(list, head, 4'hf);
+      bench::send_append(list, tail, 4'hf);
+      memory.read_errors_for[tail] = 1;
+      bench::send_key(list, bench::miss_key(), 0, STATUS_ERROR, ERROR_READ);
+      for (int l = first; l < first + 9; l++) bench::build_list(l, 1);
+      quiet_check();
+
+      memory.ar_ready_percent = 0;
+      for (int l = first; l < first + 9; l++) bench::send_key(l, bench::take_claim(l, 0), 0, STATUS_MATCH);
+      wait_sent();
+      cycles(60);
+      bench::send_key(list, head_key, 0, STATUS_MATCH, round);
+      added = bench::write_block(list, 4'hf, STYLE_UNIQUE);
+      added_key = made_keys[1];
+      memory.write_latency_of[tail] = 600;
+      bench::send_append(list, added, 4'hf, 20);
+      cycles(150);
+      memory.ar_ready_percent = 100;
+      bench::send_key(list, added_key, 0, STATUS_MATCH, 1);
+      quiet_check();
+      bench::memory_defaults();
+    end
+  endtask
+
+  // Link-word writes queue behind a stalled write address channel, and the last of them rewrites a block
+  // whose read-ahead is still out. When the channel opens, that write must still wait for the read. Each
+  // round adds thirteen writes, so over 32 rounds the held write takes every row of the write table.
+  task automatic held_write_queue();
+    bench::memory_defaults();
+    for (int pad = 0; pad < 32; pad++) begin
+      bench::build_list(pad, 4);
+      bench::send_key(pad, bench::miss_key());
+    end
+    quiet_check();
+    for (int round = 0; round < 32; round++) begin
+      int list;
+      block_t head, tail, added;
+      key_t head_key;
+      list = 440 + round;
+      head = bench::write_block(list, 4'hf, STYLE_UNIQUE);
+      head_key = made_keys[round % 4];
+      tail = bench::write_block(list, 4'hf, STYLE_UNIQUE);
+      bench::send_setup(list, head, 4'hf);
+      bench::send_append(list, tail, 4'hf);
+      quiet_check();
+
+      // Ten writes fill the crossing and the request register. Three consumes per block leave every pad
+      // block with an entry, so each consume writes its link word.
+      memory.aw_ready_percent = 0;
+      memory.read_latency_of[tail] = 150;
+      for (int i = 0; i < 10; i++) bench::send_key(round, bench::take_claim(round, i / 3), 0, STATUS_MATCH);
+      wait_list_done(round);
+      bench::send_key(list, head_key, 0, STATUS_MATCH, round % 4);
+      wait_read_issued(tail);
+      added = bench::write_block(list, 4'hf, STYLE_UNIQUE);
+      bench::send_append(list, added, 4'hf);
+      cycles(30);
+      memory.aw_ready_percent = 100;
+      quiet_check();
+      bench::memory_defaults();
+    end
+  endtask
+
+  // Every read tag in use at once: twenty-eight read-aheads held at the host, each issued after its own
+  // head read, and four head reads behind them. The lists have their top four bits set, and the two
+  // rounds give each row of the read table every low list bit both ways. A block filled under a wrong
+  // list would be read a second time.
+  task automatic read_table_rows();
+    for (int round = 0; round < 2; round++) begin
+      int lists [32];
+      block_t heads [32];
+      block_t tails [28];
+      core_reset(4, 0);
+      bench::memory_defaults();
+      memory.read_latency_min = 8;
+      memory.read_latency_max = 8;
+      for (int r = 0; r < 32; r++) begin
+        lists[r] = round == 0 ? 511 - r : 480 + r;
+        heads[r] = bench::write_block(lists[r], 4'hf, STYLE_UNIQUE);
+        bench::add_claims(lists[r], heads[r], 4'hf);
+        bench::send_setup(lists[r], heads[r], 4'hf);
+        if (r < 28) begin
+          tails[r] = bench::write_block(lists[r], 4'hf, STYLE_UNIQUE);
+          bench::add_claims(lists[r], tails[r], 4'hf);
+          bench::send_append(lists[r], tails[r], 4'hf);
+          memory.read_latency_of[tails[r]] = 1600;
+        end else begin
+          memory.read_latency_of[heads[r]] = 400;
+        end
+      end
+      quiet_check();
+      memory.reads_of.delete();
+
+      for (int r = 0; r < 28; r++) begin
+        bench::send_key(lists[r], bench::take_claim(lists[r], 0), 0, STATUS_MATCH);
+        wait_read_issued(tails[r]);
+      end
+      for (int r = 28; r < 32; r++) bench::send_key(lists[r], bench::take_claim(lists[r], 0), 0, STATUS_MATCH);
+      for (int r = 28; r < 32; r++) wait_read_issued(heads[r]);
+      if (memory.reads.size() != 32)
+        bench::fail($sformatf("%0d reads outstanding, expected every read tag in use", memory.reads.size()));
+      quiet_check();
+
+      for (int r = 0; r < 32; r++)
+        bench::send_key(lists[r], bench::take_claim(lists[r], r < 28 ? 1 : 0), 0, STATUS_MATCH);
+      quiet_check();
+      for (int r = 0; r < 32; r++) begin
+        if (memory.times_read(heads[r]) != 1)
+          bench::fail($sformatf("list %0d: head %h read %0d times", lists[r], heads[r], memory.times_read(heads[r])));
+        if (r < 28 && memory.times_read(tails[r]) != 1)
+          bench::fail($sformatf("list %0d: block %h read %0d times", lists[r], tails[r],
+                                memory.times_read(tails[r])));
+      end
+      bench::memory_defaults();
+    end
+  endtask
+
+  // A read-ahead meets an outstanding read of its block in every read tag. Each block is read ahead for one
+  // list and held at the host, that list is flushed, and the block is appended behind a fresh head on
+  // another list. The fill of the fresh head chases the block while the old read is still out, so the
+  // chase must find that read and issue none of its own. Read-aheads leave four tags free, so the block
+  // in tag 27 is chased after the block in tag 0 has returned.
+  task automatic hold_read_ahead(int list, output block_t block);
+    block_t head;
+    key_t   head_key;
+    head = bench::write_block(list, 4'hf, STYLE_UNIQUE);
+    head_key = made_keys[0];
+    block = bench::write_block(list, 4'hf, STYLE_UNIQUE);
+    memory.read_latency_of[block] = 1000000;
+    bench::send_setup(list, head, 4'hf);
+    bench::send_append(list, block, 4'hf);
+    bench::send_key(list, head_key, 0, STATUS_MATCH, 0);
+    wait_read_issued(block);
+  endtask
+
+  task automatic chase_held(int list, block_t block, output key_t key);
+    block_t head;
+    key_t   head_key;
+    block_t reused;
+    head = bench::write_block(list, 4'hf, STYLE_UNIQUE);
+    head_key = made_keys[0];
+    bench::prefer_block(block);
+    reused = bench::write_block(list, 4'hf, STYLE_UNIQUE);
+    key = made_keys[1];
+    if (reused != block) bench::fail($sformatf("block %h was not reused", block));
+    bench::send_setup(list, head, 4'hf);
+    bench::send_append(list, block, 4'hf);
+    bench::send_key(list, head_key, 0, STATUS_MATCH, 0);
+    wait_list_done(list);
+  endtask
+
+  task automatic chase_meets_read();
+    block_t held [28];
+    key_t   reused_keys [28];
+    int     tags [$];
+    core_reset(4, 0);
+    bench::memory_defaults();
+    memory.read_latency_min = 8;
+    memory.read_latency_max = 8;
+
+    // Flushed blocks with reads still out go to the back of the pool, so that no other block reuses them.
+    for (int r = 0; r < 27; r++) hold_read_ahead(128 + r, held[r]);
+    for (int r = 0; r < 27; r++) bench::send_flush(128 + r);
+    for (int r = 0; r < 27; r++) wait_list_done(128 + r);
+    for (int r = 0; r < 27; r++) begin
+      tags.push_back(memory.read_tag(held[r]));
+      bench::defer_block(held[r]);
+    end
+    for (int r = 0; r < 27; r++) chase_held(160 + r, held[r], reused_keys[r]);
+
+    hold_read_ahead(155, held[27]);
+    bench::send_flush(155);
+    wait_list_done(155);
+    tags.push_back(memory.read_tag(held[27]));
+    bench::defer_block(held[27]);
+    memory.release_read(held[0], 1);
+    while (memory.read_pending(held[0])) @(posedge aclk);
+    cycles(40);
+    chase_held(187, held[27], reused_keys[27]);
+    $display("chases met held reads in tags %p", tags);
+
+    // Every old read comes back stale and is dropped, and each block is read again when a walk needs it.
+    memory.read_latency_of.delete();
+    foreach (held[r]) memory.release_read(held[r], 1);
+    for (int r = 0; r < 28; r++) bench::send_key(r < 27 ? 160 + r : 187, reused_keys[r], 0, STATUS_MATCH, 1);
+    quiet_check();
+    bench::memory_defaults();
+  endtask
+
   task automatic test_axi();
-    memory_rough();
+    bench::memory_rough();
 
     // Head read error
     for (int round = 0; round < 6; round++) begin
       int list;
       block_t head;
       list = 220 + round;
-      head = write_block(list, 4'hf, STYLE_UNIQUE);
+      head = bench::write_block(list, 4'hf, STYLE_UNIQUE);
       memory.read_errors_for[head] = 1;
-      send_setup(list, head, 4'hf);
-      send_key(list, made_keys[0], 0, STATUS_ERROR, ERROR_READ);
-      send_key(list, made_keys[0], 0, STATUS_MATCH, 0);
+      bench::send_setup(list, head, 4'hf);
+      bench::send_key(list, made_keys[0], 0, STATUS_ERROR, ERROR_READ);
+      bench::send_key(list, made_keys[0], 0, STATUS_MATCH, 0);
       quiet_check();
     end
 
@@ -1616,14 +2061,14 @@ module tme_tb;
       int list;
       block_t second;
       list = 230 + round;
-      build_list(list, 1, 4'hf, STYLE_UNIQUE, 0);
-      second = write_block(list, 4'hf, STYLE_UNIQUE);
+      bench::build_list(list, 1, 4'hf, STYLE_UNIQUE, 0);
+      second = bench::write_block(list, 4'hf, STYLE_UNIQUE);
       memory.read_errors_for[second] = 1 + round % 2;
-      send_append(list, second, 4'hf);
-      send_key(list, made_keys[3]);
-      send_key(list, made_keys[2]);
-      send_key(list, made_keys[3]);
-      send_key(list, made_keys[1]);
+      bench::send_append(list, second, 4'hf);
+      bench::send_key(list, made_keys[3]);
+      bench::send_key(list, made_keys[2]);
+      bench::send_key(list, made_keys[3]);
+      bench::send_key(list, made_keys[1]);
       quiet_check();
     end
 
@@ -1632,52 +2077,52 @@ module tme_tb;
       int list;
       block_t head;
       list = 240 + round;
-      head = write_block(list, 4'hf, STYLE_UNIQUE);
-      send_setup(list, head, 4'hf);
-      send_key(list, made_keys[1], 0, STATUS_MATCH, 1);
+      head = bench::write_block(list, 4'hf, STYLE_UNIQUE);
+      bench::send_setup(list, head, 4'hf);
+      bench::send_key(list, made_keys[1], 0, STATUS_MATCH, 1);
       quiet_check();
       memory.write_errors_for[head] = 1;
-      send_key(list, made_keys[2], 0, STATUS_MATCH, 2);
+      bench::send_key(list, made_keys[2], 0, STATUS_MATCH, 2);
       quiet_check();
       cycles(200);
-      send_key(list, made_keys[3], 0, STATUS_ERROR, ERROR_FAILED);
-      send_append(list, write_block(list, 4'hf, STYLE_UNIQUE), 4'hf, 0, STATUS_ERROR, ERROR_FAILED);
+      bench::send_key(list, made_keys[3], 0, STATUS_ERROR, ERROR_FAILED);
+      bench::send_append(list, bench::write_block(list, 4'hf, STYLE_UNIQUE), 4'hf, 0, STATUS_ERROR, ERROR_FAILED);
       if (round % 2 == 0) begin
-        send_flush(list);
-        send_key(list, made_keys[3], 0, STATUS_ERROR, -1);
+        bench::send_flush(list);
+        bench::send_key(list, made_keys[3], 0, STATUS_ERROR, -1);
       end
-      head = write_block(list, 4'hf, STYLE_UNIQUE);
-      send_setup(list, head, 4'hf);
-      send_key(list, made_keys[0], 0, STATUS_MATCH, 0);
+      head = bench::write_block(list, 4'hf, STYLE_UNIQUE);
+      bench::send_setup(list, head, 4'hf);
+      bench::send_key(list, made_keys[0], 0, STATUS_MATCH, 0);
       quiet_check();
     end
 
     // A read-ahead of the tail waits at the port while an append rewrites the tail's link word.
-    memory_defaults();
+    bench::memory_defaults();
     for (int round = 0; round < 4; round++) begin
       int list;
       int taken;
       block_t head, tail, added;
       key_t head_key;
       list = 250 + round;
-      head = write_block(list, 4'hf, STYLE_UNIQUE);
+      head = bench::write_block(list, 4'hf, STYLE_UNIQUE);
       head_key = made_keys[round];
-      tail = write_block(list, 4'hf, STYLE_UNIQUE);
-      send_setup(list, head, 4'hf);
-      send_append(list, tail, 4'hf);
+      tail = bench::write_block(list, 4'hf, STYLE_UNIQUE);
+      bench::send_setup(list, head, 4'hf);
+      bench::send_append(list, tail, 4'hf);
       quiet_check();
       taken = memory.reads_done + memory.reads.size();
-      send_key(list, head_key, 0, STATUS_MATCH, round);
-      added = write_block(list, 4'hf, STYLE_UNIQUE);
-      send_append(list, added, 4'hf);
+      bench::send_key(list, head_key, 0, STATUS_MATCH, round);
+      added = bench::write_block(list, 4'hf, STYLE_UNIQUE);
+      bench::send_append(list, added, 4'hf);
       while (memory.reads_done + memory.reads.size() == taken) @(posedge aclk);
       memory.ar_ready_percent = 0;
       cycles(100 + 50 * round);
       memory.ar_ready_percent = 100;
-      send_key(list, made_keys[2]);
+      bench::send_key(list, made_keys[2]);
       quiet_check();
     end
-    memory_rough();
+    bench::memory_rough();
 
     // Random traffic with errors on both channels
     memory.read_error_permille = 30;
@@ -1691,16 +2136,21 @@ module tme_tb;
     $display("AXI: %0d reads, %0d returned ahead of older ones, %0d interleaved, %0d read errors, %0d write errors",
              memory.reads_done, memory.reordered, memory.interleaved, memory.read_errors, memory.write_errors);
     if (memory.reordered == 0 || memory.read_errors == 0 || memory.write_errors == 0)
-      fail("the AXI run saw no reordering or no errors");
+      bench::fail("the AXI run saw no reordering or no errors");
 
     read_address_stall();
     slow_read_ahead();
+    failed_during_walk();
+    stalled_read_hazard();
+    held_write_queue();
+    read_table_rows();
+    chase_meets_read();
     failed_flag_sweep();
   endtask
 
   // BACK-PRESSURE
   task automatic test_backpressure();
-    memory_rough();
+    bench::memory_rough();
     arr_gap_percent = 30;
     cpl_ready_percent = 50;
     cpl_stall_permille = 3;
@@ -1712,10 +2162,10 @@ module tme_tb;
     end
     cpl_stall_permille = 0;
     cpl_ready_percent = 0;
-    for (int l = 0; l < 24; l++) if (!sw_enabled[l]) build_list(l, 2, 4'hf, STYLE_RANDOM, 0);
+    for (int l = 0; l < 24; l++) if (!sw_enabled[l]) bench::build_list(l, 2, 4'hf, STYLE_RANDOM, 0);
     random_traffic(200, 0, 24, 200);
     cycles(4000);
-    if (arr_ready !== 1'b0) fail("arr_ready high after 4000 cycles with cpl_ready low");
+    if (arr_ready !== 1'b0) bench::fail("arr_ready high after 4000 cycles with cpl_ready low");
     cpl_ready_percent = 100;
     arr_gap_percent = 0;
     quiet_check();
@@ -1741,20 +2191,20 @@ module tme_tb;
       case (kind < 0 ? $urandom_range(2, 0) : kind)
         0: core_reset(length);
         1: host_reset(length);
-        default: both_reset(length, percent() < 50 ? 4 : $urandom_range(40, 5), reset_skew());
+        default: both_reset(length, percent() < 50 ? 4 : $urandom_range(40, 5), bench::reset_skew());
       endcase
       cycles($urandom_range(400, 50));
       stop_background();
       wait_sent();
-      for (int l = 0; l < 20; l++) if (sw_enabled[l] || percent() < 50) send_key(l, miss_key());
+      for (int l = 0; l < 20; l++) if (sw_enabled[l] || percent() < 50) bench::send_key(l, bench::miss_key());
       quiet_check();
 
       // Software sets up again the lists that came back failed.
       for (int l = 0; l < 20; l++)
         if (model.lists[l].failed) begin
           block_t block;
-          block = write_block(l, 4'hf, STYLE_RANDOM);
-          send_setup(l, block, 4'hf);
+          block = bench::write_block(l, 4'hf, STYLE_RANDOM);
+          bench::send_setup(l, block, 4'hf);
         end
       quiet_check();
     end
@@ -1762,7 +2212,7 @@ module tme_tb;
 
   // Host resets with one link-word write outstanding on each list of odd parity, 32 lists at a time.
   task automatic failed_flag_host_sweep();
-    memory_defaults();
+    bench::memory_defaults();
     for (int batch = 0; batch < 8; batch++) begin
       key_t kept [64];
       key_t first_keys [64];
@@ -1773,17 +2223,17 @@ module tme_tb;
         block_t head;
         bit odd;
         odd = $countones(base + i) % 2 == 1;
-        head = write_block(base + i, 4'hf, STYLE_UNIQUE);
+        head = bench::write_block(base + i, 4'hf, STYLE_UNIQUE);
         kept[i] = made_keys[1];
         if (odd) memory.write_latency_of[head] = 1000000;
-        send_setup(base + i, head, 4'hf);
+        bench::send_setup(base + i, head, 4'hf);
         first_keys[i] = made_keys[0];
       end
       quiet_check();
 
       // Done completions would wait behind the held writes, so only arrivals go in now.
       for (int i = 0; i < 64; i++)
-        if ($countones(base + i) % 2 == 1) send_key(base + i, first_keys[i], 0, STATUS_MATCH, 0);
+        if ($countones(base + i) % 2 == 1) bench::send_key(base + i, first_keys[i], 0, STATUS_MATCH, 0);
       wait_sent();
       waited = 0;
       while (memory.writes_outstanding() < 32 && waited < 3000) begin
@@ -1791,22 +2241,74 @@ module tme_tb;
         waited++;
       end
       if (memory.writes_outstanding() != 32)
-        fail($sformatf("%0d link-word writes outstanding before the host reset, expected 32", memory.writes_outstanding()));
+        bench::fail($sformatf("%0d link-word writes outstanding before the host reset, expected 32",
+                              memory.writes_outstanding()));
       host_reset(4);
       memory.write_latency_of.delete();
       cycles(300);
 
       for (int i = 0; i < 64; i++)
-        if ($countones(base + i) % 2 == 1) send_key(base + i, kept[i], 0, STATUS_ERROR, ERROR_FAILED);
-        else send_key(base + i, kept[i], 0, STATUS_MATCH, 1);
+        if ($countones(base + i) % 2 == 1) bench::send_key(base + i, kept[i], 0, STATUS_ERROR, ERROR_FAILED);
+        else bench::send_key(base + i, kept[i], 0, STATUS_MATCH, 1);
       quiet_check();
       for (int i = 0; i < 64; i++) begin
-        send_flush(base + i);
+        bench::send_flush(base + i);
         keys[base + i].delete();
       end
       quiet_check();
     end
-    memory_defaults();
+    bench::memory_defaults();
+  endtask
+
+  // Two link-word writes of one block pin its slot, and the later one takes the last write row. The
+  // earlier response must leave the slot pinned while a flood of fills takes the hand twice round the
+  // cache, so the block stays cached and is never read again.
+  task automatic pinned_flood();
+    int written;
+    int pad;
+    int answered;
+    block_t block;
+    core_reset(4, 0);
+    bench::memory_defaults();
+    written = memory.writes_issued;
+    for (int l = 0; l < 22; l++) bench::build_list(100 + l, 14, 4'hf, STYLE_UNIQUE, 0);
+    bench::build_list(130, 1, 4'hf, STYLE_UNIQUE, 0);
+    block = bench::write_block(131, 4'hf, STYLE_UNIQUE);
+    bench::add_claims(131, block, 4'hf);
+    bench::send_setup(131, block, 4'hf);
+    quiet_check();
+    bench::send_key(131, bench::miss_key());
+    quiet_check();
+
+    // Write rows are taken in turn from the core reset on.
+    pad = ((30 - (memory.writes_issued - written)) % 32 + 32) % 32;
+    for (int i = 0; i < pad; i++) bench::send_append(130, bench::write_block(130, 4'hf, STYLE_UNIQUE), 4'hf);
+    quiet_check();
+    if ((memory.writes_issued - written) % 32 != 30)
+      bench::fail($sformatf("%0d writes since the core reset, expected 30 modulo 32",
+                            memory.writes_issued - written));
+
+    memory.reads_of.delete();
+    memory.write_latency_queue[block] = '{40, 2500};
+    answered = memory.writes_done;
+    bench::send_key(131, bench::take_claim(131, 0), 0, STATUS_MATCH);
+    bench::send_key(131, bench::take_claim(131, 0), 0, STATUS_MATCH);
+    for (int waited = 0; memory.writes_done == answered; waited++) begin
+      if (waited > 3000) begin
+        bench::fail("the first write of the pinned block was never answered");
+        break;
+      end
+      @(posedge clk);
+    end
+    for (int l = 0; l < 22; l++) bench::send_key(100 + l, bench::miss_key());
+    for (int l = 0; l < 22; l++) wait_list_done(100 + l);
+    if (memory.writes_done != answered + 1)
+      bench::fail("the second write of the pinned block returned before the flood was over");
+    bench::send_key(131, bench::take_claim(131, 0), 0, STATUS_MATCH);
+    quiet_check();
+    if (memory.times_read(block) != 0)
+      bench::fail($sformatf("block %h read again while a write of its link word kept its slot pinned", block));
+    bench::memory_defaults();
   endtask
 
   task automatic test_reset(int kind);
@@ -1819,6 +2321,7 @@ module tme_tb;
     memory.aw_ready_percent = 50;
     memory.w_ready_percent = 50;
     traffic_with_resets(kind == 2 ? 8 : 10, kind, 100, 1200);
+    if (kind == 0) pinned_flood();
     if (kind == 1) failed_flag_host_sweep();
     $display("resets: %0d core, %0d host, %0d first-cycle accepts", core_resets, host_resets, first_cycle_accepts);
     if (memory.first_transfer.size() > 1) begin
@@ -1832,7 +2335,7 @@ module tme_tb;
 
   // One transaction, with the reset moved across it one cycle at a time.
   task automatic sweep(int kind, int offsets);
-    memory_defaults();
+    bench::memory_defaults();
     memory.read_latency_min = 6;
     memory.read_latency_max = 6;
     memory.write_latency_min = 4;
@@ -1843,12 +2346,12 @@ module tme_tb;
       key_t first_key, second_key;
       longint accepted;
       list = 300 + offset % 64;
-      head = write_block(list, 4'hf, STYLE_UNIQUE);
+      head = bench::write_block(list, 4'hf, STYLE_UNIQUE);
       first_key = made_keys[0];
       second_key = made_keys[1];
-      send_setup(list, head, 4'hf);
+      bench::send_setup(list, head, 4'hf);
       quiet_check();
-      send_key(list, first_key);
+      bench::send_key(list, first_key);
       wait_accepted(accepted);
       case (kind)
         0: begin
@@ -1865,7 +2368,7 @@ module tme_tb;
         end
       endcase
       cycles(300);
-      send_key(list, second_key);
+      bench::send_key(list, second_key);
       quiet_check();
     end
   endtask
@@ -1878,20 +2381,51 @@ module tme_tb;
     scan_mode = 1'b1;
     #(0.1);
     core_recovering = 1;
-    clear_queue();
+    bench::clear_queue();
     rst_n = 1'b0;
     aresetn = 1'b0;
     #(0.05);
-    if (arr_ready !== 1'b0) fail("arr_ready still high after rst_n fell in scan mode");
+    if (arr_ready !== 1'b0) bench::fail("arr_ready still high after rst_n fell in scan mode");
     #(8 * period_ns);
     scan_mode = 1'b0;
     #(8 * period_ns);
     rst_n = 1'b1;
     aresetn = 1'b1;
     wait_ready();
-    for (int l = 0; l < 8; l++) build_list(300 + l, 2);
-    for (int l = 0; l < 8; l++) send_key(300 + l, take_claim(300 + l, 1), 0, STATUS_MATCH);
+    for (int l = 0; l < 8; l++) bench::build_list(300 + l, 2);
+    for (int l = 0; l < 8; l++) bench::send_key(300 + l, bench::take_claim(300 + l, 1), 0, STATUS_MATCH);
     quiet_check();
+  endtask
+
+  // BUSY BITS
+
+  task automatic busy_round(int first, int last, int releaser);
+    for (int l = first; l < last; l++) bench::send_key(l, busy_keys[l], 0, STATUS_MATCH, 0);
+    for (int l = first; l < last; l++) wait_read_issued(busy_heads[l]);
+    bench::send_key(releaser, bench::miss_key(), 0, STATUS_NO_MATCH);
+    wait_list_done(releaser);
+    for (int l = first; l < last; l++) bench::send_key(l, busy_keys[l], 0, STATUS_MATCH, 2);
+    quiet_check();
+  endtask
+
+  // Every list waits for its head while a walk on another list ends. Its busy bit must stay set, so its
+  // next item parks behind the first and then finds the head consumed. Walks on list 511 release the
+  // contexts while the other lists wait, and list 510 does the same for list 511 at the end.
+  task automatic busy_sweep();
+    bench::memory_defaults();
+    bench::build_list(LISTS - 1, 1, 4'hf, STYLE_UNIQUE, 0);
+    bench::send_key(LISTS - 1, bench::miss_key());
+    for (int l = 0; l < LISTS - 1; l++) begin
+      bench::busy_list(l);
+      while (send_queue.size() > 8) @(posedge clk);
+    end
+    quiet_check();
+    for (int first = 0; first < LISTS - 1; first += 14)
+      busy_round(first, first + 14 < LISTS - 1 ? first + 14 : LISTS - 1, LISTS - 1);
+    bench::busy_list(LISTS - 1);
+    quiet_check();
+    busy_round(LISTS - 1, LISTS, LISTS - 2);
+    bench::memory_defaults();
   endtask
 
   task automatic test_sweep();
@@ -1899,12 +2433,13 @@ module tme_tb;
     sweep(1, 64);
     sweep(2, 24);
     scan_mode_reset();
+    busy_sweep();
     $display("sweep: %0d core, %0d host resets, %0d first-cycle accepts, %0d host reset completions",
              core_resets, host_resets, first_cycle_accepts, model.choices[CHOICE_HOST]);
   endtask
 
   task automatic test_random();
-    if (percent() < 50) memory_rough();
+    if (percent() < 50) bench::memory_rough();
     memory.read_error_permille = $urandom_range(20, 0);
     memory.write_error_permille = $urandom_range(10, 0);
     cpl_ready_percent = $urandom_range(100, 40);
@@ -2028,7 +2563,7 @@ module tme_tb;
       run_aclk();
       begin
         #(limit_ns);
-        fail($sformatf("watchdog: test %s still running after %0.0f ns", test, limit_ns));
+        bench::fail($sformatf("watchdog: test %s still running after %0.0f ns", test, limit_ns));
         finished = 1;
         $display("BENCH FAIL");
         $finish;
@@ -2055,11 +2590,11 @@ module tme_tb;
       "reset_both":   test_reset(2);
       "sweep":        test_sweep();
       "random":       test_random();
-      default:        fail($sformatf("unknown test %s", test));
+      default:        bench::fail($sformatf("unknown test %s", test));
     endcase
 
     quiet_check();
-    drain_messages();
+    bench::drain_messages();
     $display("items %0d (arrivals %0d), completions %0d, dropped by core resets %0d",
              items_accepted, arrivals_accepted, completions, model.dropped);
     $display("outcomes: normal %0d, failed flag %0d, read error %0d, host reset %0d",
