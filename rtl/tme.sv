@@ -113,13 +113,15 @@ module tme #(
   logic [8:0]   fail_list;
   logic [56:0]  hazard_addr;
   logic         hazard;
+  logic         record_write;
   logic         accept_valid;
-  logic [56:0]  accept_addr;
   logic         accept_blocked;
   logic         write_hold;
 
   // SLOT PORT
   logic          launch_valid;
+  logic          launch_again;
+  logic          port_read;
   logic [7:0]    launch_slot;
   logic [111:0]  launch_key;
   logic          e7_grant;
@@ -143,13 +145,15 @@ module tme #(
   // STEP PIPELINE
   logic [8:0]   a_list;
   logic [56:0]  a_addr;
-  logic [56:0]  a_tail;
+  logic         a_at_tail;
+  logic [3:0]   a_mask;
   logic [711:0] compare_fields;
   logic         b_valid;
   logic [7:0]   b_slot;
   logic         b_owner_ok;
   logic         b_next_nonzero;
-  logic         b_is_tail;
+  logic         b_linked_on;
+  logic         b_any_match;
   logic [3:0]   b_mask;
   logic [7:0]   b_next_slot;
   logic         b_next_valid;
@@ -327,6 +331,8 @@ module tme #(
     .wk_rec_wr_slot   (wk_rec_wr_slot),
     .wk_rec_wr_list   (wk_rec_wr_list),
     .launch_valid     (launch_valid),
+    .port_read        (port_read),
+    .launch_again     (launch_again),
     .launch_slot      (launch_slot),
     .launch_key       (launch_key),
     .e7_grant         (e7_grant),
@@ -339,18 +345,20 @@ module tme #(
     .fill_grant       (fill_grant),
     .a_list           (a_list),
     .a_addr           (a_addr),
-    .a_tail           (a_tail),
+    .a_at_tail        (a_at_tail),
+    .a_mask           (a_mask),
     .b_valid          (b_valid),
     .b_slot           (b_slot),
     .b_owner_ok       (b_owner_ok),
     .b_next_nonzero   (b_next_nonzero),
-    .b_is_tail        (b_is_tail),
+    .b_linked_on      (b_linked_on),
     .b_mask           (b_mask),
     .b_next_slot      (b_next_slot),
     .b_next_valid     (b_next_valid),
     .b_next_addr      (b_next_addr),
     .b_handles        (b_handles),
     .b_match          (b_match),
+    .b_any_match      (b_any_match),
     .b_prev_valid     (b_prev_valid),
     .b_prev_slot      (b_prev_slot),
     .upd_hit          (upd_hit),
@@ -394,6 +402,8 @@ module tme #(
     .core_rst         (core_rst),
     .scan_en          (scan_en),
     .launch_valid     (launch_valid),
+    .port_read        (port_read),
+    .launch_again     (launch_again),
     .launch_slot      (launch_slot),
     .e7_grant         (e7_grant),
     .e7_slot          (e7_slot),
@@ -413,13 +423,14 @@ module tme #(
     .victim_slot      (victim_slot),
     .a_list           (a_list),
     .a_addr           (a_addr),
-    .a_tail           (a_tail),
+    .a_at_tail        (a_at_tail),
+    .a_mask           (a_mask),
     .compare_fields   (compare_fields),
     .b_valid          (b_valid),
     .b_slot           (b_slot),
     .b_owner_ok       (b_owner_ok),
     .b_next_nonzero   (b_next_nonzero),
-    .b_is_tail        (b_is_tail),
+    .b_linked_on      (b_linked_on),
     .b_mask           (b_mask),
     .b_next_slot      (b_next_slot),
     .b_next_valid     (b_next_valid),
@@ -444,9 +455,12 @@ module tme #(
     .clk          (clk),
     .scan_en      (scan_en),
     .launch_valid (launch_valid),
+    .launch_again (launch_again),
     .launch_key   (launch_key),
     .fields       (compare_fields),
-    .match_q      (b_match)
+    .mask         (a_mask),
+    .match_q      (b_match),
+    .any_q        (b_any_match)
   );
 
   // READ ENGINE
@@ -499,8 +513,11 @@ module tme #(
     .victim_slot      (victim_slot),
     .hazard_addr      (hazard_addr),
     .hazard           (hazard),
+    .record_write     (record_write),
+    .wk_rec_wr        (wk_rec_wr),
+    .wk_rec_wr_addr   (wk_rec_wr_addr),
+    .cf_rec_wr_addr   (cf_rec_wr_addr),
     .accept_valid     (accept_valid),
-    .accept_addr      (accept_addr),
     .accept_blocked   (accept_blocked),
     .write_hold       (write_hold),
     .rd_req_valid     (rd_req_valid),
@@ -543,8 +560,8 @@ module tme #(
     .fail_list      (fail_list),
     .hazard_addr    (hazard_addr),
     .hazard         (hazard),
+    .record_write   (record_write),
     .accept_valid   (accept_valid),
-    .accept_addr    (accept_addr),
     .accept_blocked (accept_blocked),
     .write_hold     (write_hold),
     .wr_req_valid   (wr_req_valid),

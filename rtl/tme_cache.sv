@@ -6,6 +6,8 @@ module tme_cache #(
   input  logic                       core_rst,
   input  logic                       scan_en,
   input  logic                       launch_valid,
+  input  logic                       port_read,       // a launch may come, so the macros read
+  input  logic                       launch_again,    // to b_next_slot
   input  logic [7:0]                 launch_slot,
   input  logic                       e7_grant,
   input  logic [7:0]                 e7_slot,
@@ -25,13 +27,14 @@ module tme_cache #(
   output logic [7:0]                 victim_slot,
   input  logic [8:0]                 a_list,
   input  logic [56:0]                a_addr,
-  input  logic [56:0]                a_tail,
+  input  logic                       a_at_tail,
+  output logic [3:0]                 a_mask,
   output logic [711:0]               compare_fields,
   output logic                       b_valid,
   output logic [7:0]                 b_slot,
   output logic                       b_owner_ok,      // slot valid, owning list and block address as expected
   output logic                       b_next_nonzero,
-  output logic                       b_is_tail,
+  output logic                       b_linked_on,     // next block cached, and not the tail
   output logic [3:0]                 b_mask,
   output logic [7:0]                 b_next_slot,
   output logic                       b_next_valid,
@@ -65,6 +68,7 @@ module tme_cache #(
   logic          entry_ce;
   logic          entry_7_ce;
   logic          entry_7_we;
+  logic [7:0]    early_addr;
   logic [7:0]    port_addr;
   logic [127:0]  entry_7_wdata;
   logic [127:0]  entry_rdata [8];
@@ -78,6 +82,8 @@ module tme_cache #(
   logic [7:0] a_slot;
   logic       a_owner_ok;
   logic       a_relinked;
+  logic       a_next_nonzero;
+  logic       a_next_valid;
   logic       result_clk;
   logic       relink;
   logic [7:0] relink_slot;
@@ -95,16 +101,18 @@ module tme_cache #(
 
   // SLOT MACROS
   // A granted fill always writes the macros, so that their enables do not wait for the link
-  // decision. A dropped block leaves its victim slot free.
+  // decision. A dropped block leaves its victim slot free. The macros read whenever a launch
+  // may come, because the launch itself is decided late, and cycle A looks only at launches.
   assign fill_write = fill_grant;
   assign fill_linked = fill_grant & fill_link;
-  assign entry_ce = launch_valid | fill_write;
+  assign entry_ce = port_read | fill_write;
   assign entry_7_ce = entry_ce | e7_grant;
   assign entry_7_we = fill_write | e7_grant;
   assign entry_7_wdata = e7_grant ? {e7_link, 64'd0} : fill_data[1023:896];
 
-  // Launches are the late arrivals here, so they take the last mux stage.
-  assign port_addr = (fill_write | e7_grant) ? (e7_grant ? e7_slot : victim_slot) : launch_slot;
+  // The deciding walk's own step is the late arrival here, so it takes the last mux stage.
+  assign early_addr = e7_grant ? e7_slot : (fill_write ? victim_slot : launch_slot);
+  assign port_addr = launch_again ? b_next_slot : early_addr;
 
   tme_sram_256x128 u_entry_0 (
     .clk   (clk),
@@ -206,13 +214,18 @@ module tme_cache #(
   end
 
   always_ff @(posedge clk) begin
-    a_slot <= launch_slot;
+    a_slot <= launch_again ? b_next_slot : launch_slot;
   end
 
   assign a_owner_ok = slot_valid[a_slot] & (link_rdata[65:57] == a_list) & (link_rdata[56:0] == a_addr);
 
-  // A fill that links behind the slot in cycle A is passed straight to the result.
+  // A fill that links behind the slot in cycle A is passed straight to the result. Whether
+  // the walk can step on to a cached next block is put together here, so that cycle B
+  // starts the relaunch from one register.
   assign a_relinked = fill_linked & fill_pred_valid & (fill_pred_slot == a_slot);
+  assign a_next_nonzero = row[1023:967] != 57'd0;
+  assign a_next_valid = a_relinked | next_valid[a_slot];
+  assign a_mask = valid_mask[a_slot];
 
   tme_icg u_result_icg (
     .clk         (clk),
@@ -224,11 +237,11 @@ module tme_cache #(
   always_ff @(posedge result_clk) begin
     b_slot <= a_slot;
     b_owner_ok <= a_owner_ok;
-    b_next_nonzero <= row[1023:967] != 57'd0;
-    b_is_tail <= a_addr == a_tail;
-    b_mask <= valid_mask[a_slot];
+    b_next_nonzero <= a_next_nonzero;
+    b_linked_on <= a_next_nonzero & !a_at_tail & a_next_valid;
+    b_mask <= a_mask;
     b_next_slot <= a_relinked ? victim_slot : next_slot[a_slot];
-    b_next_valid <= a_relinked | next_valid[a_slot];
+    b_next_valid <= a_next_valid;
     b_next_addr <= row[1023:967];
     for (int k = 0; k < 4; k++) begin
       b_handles[46*k +: 46] <= row[224*k + 178 +: 46];

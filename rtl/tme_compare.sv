@@ -3,13 +3,19 @@ module tme_compare (
   input  logic         clk,
   input  logic         scan_en,
   input  logic         launch_valid,
+  input  logic         launch_again,  // the walk in cycle B steps on with its own key
   input  logic [111:0] launch_key,
   input  logic [711:0] fields,       // compared fields of entries 0 to 3, cycle A
-  output logic [3:0]   match_q       // cycle B
+  input  logic [3:0]   mask,         // entry valid bits of the slot, cycle A
+  output logic [3:0]   match_q,      // cycle B
+  output logic         any_q         // some valid entry matches, cycle B
 );
 
   logic         key_clk;
+  logic         compared;
+  logic         previous_clk;
   logic [111:0] key;
+  logic [111:0] key_previous;  // key of the walk in cycle B
   logic [63:0]  key_match;
   logic [31:0]  key_source;
   logic [15:0]  key_context;
@@ -24,7 +30,22 @@ module tme_compare (
   );
 
   always_ff @(posedge key_clk) begin
-    key <= launch_key;
+    key <= launch_again ? key_previous : launch_key;
+  end
+
+  always_ff @(posedge clk) begin
+    compared <= launch_valid;
+  end
+
+  tme_icg u_previous_icg (
+    .clk         (clk),
+    .enable      (compared),
+    .test_enable (scan_en),
+    .gated_clk   (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
+    key_previous <= key;
   end
 
   assign key_match = key[63:0];
@@ -58,6 +79,7 @@ module tme_compare (
 
   always_ff @(posedge clk) begin
     match_q <= match;
+    any_q <= |(match & mask);
   end
 
 endmodule

@@ -88,6 +88,7 @@ module tme_ingress #(
   logic [CTX_BITS-1:0]      restart_last;
   logic [CTX_BITS-1:0]      restart_index;
   logic [CTX_BITS-1:0]      pending_index;
+  logic [8:0]               restart_list;
   logic                     restart_later_found;
 
   // PARK QUEUES
@@ -169,6 +170,11 @@ module tme_ingress #(
   logic [4:0]          config_ticket;
   logic [CTX_BITS-1:0] config_ctx;
   logic [8:0]          config_list;
+  logic                config_flush;
+  logic [56:0]         config_address;
+  logic [3:0]          config_mask;
+  logic [9:0]          config_head_state;
+  logic [56:0]         config_head_address;
   logic [127:0]        config_row;
   logic [56:0]         config_old_tail;
   logic [3:0]          config_old_mask;
@@ -177,7 +183,6 @@ module tme_ingress #(
   logic                decide_link_write;
   logic [1:0]          decide_status;
   logic [1:0]          decide_code;
-  logic [127:0]        decide_row;
 
   // LIST STATE
   logic         sweep_done;
@@ -388,6 +393,7 @@ module tme_ingress #(
   always_ff @(posedge clk) begin
     if (restart_fire) begin
       l_ctx <= restart_index;
+      restart_list <= ctx_list[restart_index];
     end else if (reuse) begin
       l_ctx <= done_ctx;
     end else begin
@@ -506,7 +512,7 @@ module tme_ingress #(
   );
 
   // LIST-STATE READ
-  assign l_list = l_restart ? ctx_list[l_ctx] : item_data[120:112];
+  assign l_list = l_restart ? restart_list : item_data[120:112];
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -562,13 +568,11 @@ module tme_ingress #(
     decide_write_row = 1'b0;
     decide_clear_failed = 1'b0;
     decide_link_write = 1'b0;
-    decide_row = {e_mask, 1'b1, 1'b0, 8'd0, e_address, e_address};
     if (e_kind == KIND_SETUP) begin
       decide_write_row = 1'b1;
       decide_clear_failed = 1'b1;
     end else if (e_kind == KIND_FLUSH) begin
       decide_write_row = 1'b1;
-      decide_row = '0;
     end else if (!e_enabled) begin
       decide_status = STATUS_ERROR;
       decide_code = ERROR_NOT_SET_UP;
@@ -583,14 +587,15 @@ module tme_ingress #(
     end else begin
       decide_write_row = 1'b1;
       decide_link_write = 1'b1;
-      decide_row = {e_mask, e_head_state, e_address, e_head_address};
     end
   end
 
   // CONFIGURATION PACKETS
   // A packet holds off dispatch until its row is written and its record taken, so its
   // row write never meets a list-state read. Its context ends in the cycle after the
-  // record is taken, because the ready comes late from the unlink unit.
+  // record is taken, because the ready comes late from the unlink unit. The fields of the
+  // new row are registered as read, and the row is put together from them a cycle later,
+  // so that the empty-list compare on the list-state data selects only a few flops.
   assign config_taken = config_valid & cf_rec_ready;
 
   always_ff @(posedge clk) begin
@@ -638,9 +643,24 @@ module tme_ingress #(
     config_ticket <= e_ticket;
     config_ctx <= e_ctx;
     config_list <= e_list;
-    config_row <= decide_row;
+    config_flush <= e_kind == KIND_FLUSH;
+    config_address <= e_address;
+    config_mask <= e_mask;
+    config_head_state <= e_head_state;
+    config_head_address <= e_head_address;
     config_old_tail <= e_tail_address;
     config_old_mask <= e_tail_mask;
+  end
+
+  // Row of a flush, of an append to a list with blocks, and of a set-up or an append to an empty list
+  always_comb begin
+    if (config_flush) begin
+      config_row = '0;
+    end else if (config_link_write) begin
+      config_row = {config_mask, config_head_state, config_address, config_head_address};
+    end else begin
+      config_row = {config_mask, 1'b1, 1'b0, 8'd0, config_address, config_address};
+    end
   end
 
   // READ-ENGINE CLEAR
@@ -660,7 +680,7 @@ module tme_ingress #(
   assign cf_rec_cpl = {config_status, config_ticket, config_list, 46'd0, config_code, 64'd0};
   assign cf_rec_wr = config_link_write;
   assign cf_rec_wr_addr = config_old_tail;
-  assign cf_rec_wr_link = {config_row[113:57], 3'd0, config_old_mask};
+  assign cf_rec_wr_link = {config_address, 3'd0, config_old_mask};
   assign cf_rec_wr_list = config_list;
 
   // FAILED FLAGS
@@ -680,7 +700,9 @@ module tme_ingress #(
   end
 
   // SWEEP
-  assign sweep_on = !sweep_done & !core_rst;
+  // The sweep does not look at the core reset, which comes from the far side of the block.
+  // While the reset is held it writes zero to row 0, and it covers every row after release.
+  assign sweep_on = !sweep_done;
   assign sweep_done_next = sweep_done | (sweep_on & (sweep_row == 8'd255));
 
   always_ff @(posedge clk) begin

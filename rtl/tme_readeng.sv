@@ -49,9 +49,12 @@ module tme_readeng #(
   input  logic [7:0]          victim_slot,
   output logic [56:0]         hazard_addr,
   input  logic                hazard,
+  input  logic                record_write,    // the unlink unit takes a record with a write
+  input  logic                wk_rec_wr,
+  input  logic [56:0]         wk_rec_wr_addr,
+  input  logic [56:0]         cf_rec_wr_addr,
   input  logic                accept_valid,
-  input  logic [56:0]         accept_addr,
-  output logic                accept_blocked,
+  output logic                accept_blocked,  // a read of the block in the accept registers a cycle ago was out
   output logic                write_hold,
   output logic                rd_req_valid,
   input  logic                rd_req_ready,
@@ -114,7 +117,14 @@ module tme_readeng #(
   logic                search_pred_valid;
   logic [7:0]          search_pred_slot;
   logic [2:0]          search_depth;
+  logic                pick_miss;
+  logic                pick_chase;
+  logic                pick_forward;
+  logic [TAGS-1:0]     miss_found;
+  logic [TAGS-1:0]     chase_found;
+  logic [TAGS-1:0]     forward_found;
   logic [TAGS-1:0]     search_found;
+  logic                search_same;
 
   // DECISION
   logic                decide_valid;
@@ -127,6 +137,9 @@ module tme_readeng #(
   logic [2:0]          decide_depth;
   logic                decide_allowed;   // no change of the predecessor or the list since the search
   logic [TAGS-1:0]     decide_found;
+  logic                decide_same;      // the row allocated in the search cycle holds the block
+  logic [4:0]          decide_fresh_row;
+  logic [TAGS-1:0]     fresh;
   logic                decide_clk;
   logic                decide_load;
   logic                decide_free;
@@ -144,6 +157,7 @@ module tme_readeng #(
   logic [5:0]          tags_used;
   logic [TAGS-1:0]     pred_changed;
   logic [TAGS-1:0]     written;
+  logic [56:0]         accept_addr;      // copy of the unlink unit's accept register
   logic                written_now;
 
   // ISSUE
@@ -196,6 +210,12 @@ module tme_readeng #(
 
   function automatic logic list_cleared(input logic [8:0] list);
     list_cleared = (clear_valid & (clear_list == list)) | (fail_valid & (fail_list == list));
+  endfunction
+
+  function automatic logic [TAGS-1:0] table_found(input logic [56:0] addr);
+    for (int r = 0; r < TAGS; r++) begin
+      table_found[r] = row_valid[r] & (row_addr[r] == addr);
+    end
   endfunction
 
   function automatic logic finish_row_match(input logic [4:0] row);
@@ -280,13 +300,21 @@ module tme_readeng #(
     end
   end
 
-  // The row allocated in this cycle is not in the table yet.
-  always_comb begin
-    for (int r = 0; r < TAGS; r++) begin
-      search_found[r] = (row_valid[r] & (row_addr[r] == search_addr))
-                      | (allocate & (free_row == 5'(r)) & (decide_addr == search_addr));
-    end
-  end
+  // Each request register is compared with the table by itself, so that the request pick
+  // comes after the compares. The picks are written as and-or terms, because synthesis
+  // shares comparators that feed a mux and would put the mux back in front of them. The
+  // row allocated in this cycle is not in the table yet, so its compare is registered
+  // apart and joins the result in the decision.
+  assign pick_miss = miss_valid;
+  assign pick_chase = !miss_valid & chase_valid;
+  assign pick_forward = !miss_valid & !chase_valid;
+  assign miss_found = table_found(miss_addr);
+  assign chase_found = table_found(chase_addr);
+  assign forward_found = table_found(forward_addr);
+  assign search_found = ({TAGS{pick_miss}} & miss_found) | ({TAGS{pick_chase}} & chase_found)
+                      | ({TAGS{pick_forward}} & forward_found);
+  assign search_same = (pick_miss & (decide_addr == miss_addr)) | (pick_chase & (decide_addr == chase_addr))
+                     | (pick_forward & (decide_addr == forward_addr));
 
   // DECISION
   assign decide_load = search_valid & decide_free & !host_in_reset;
@@ -320,6 +348,8 @@ module tme_readeng #(
   always_ff @(posedge clk) begin
     if (decide_load) begin
       decide_found <= search_found;
+      decide_same <= allocate & search_same;
+      decide_fresh_row <= free_row;
       decide_allowed <= !(search_pred_valid & slot_changed(search_pred_slot)) & !list_cleared(search_list);
     end else begin
       decide_allowed <= allowed_now;
@@ -327,7 +357,8 @@ module tme_readeng #(
   end
 
   assign allowed_now = decide_allowed & !(decide_pred_valid & slot_changed(decide_pred_slot)) & !list_cleared(decide_list);
-  assign live = decide_found & row_valid;
+  assign fresh = {TAGS{decide_same}} & (TAGS'(1) << decide_fresh_row);
+  assign live = (decide_found | fresh) & row_valid;
   assign hit_any = |live;
   assign hit_waited = |(live & row_waiting);
 
@@ -380,6 +411,16 @@ module tme_readeng #(
   // link word. Its row is marked blocking, so its data is dropped, and the write is held
   // back until the read has finished on the host bus. A read issued in the very cycle of
   // the comparison counts as issued. Reads not yet issued wait for the write instead.
+  // The write table lies far away, so the block of each record with a write is registered
+  // here as well, valid with accept_valid, and the result goes back from a register. The
+  // address is selected by the walk's write flag, which equals the unlink unit's select
+  // whenever a write is taken, so synthesis keeps this select apart and it is placed here.
+  always_ff @(posedge clk) begin
+    if (record_write) begin
+      accept_addr <= wk_rec_wr ? wk_rec_wr_addr : cf_rec_wr_addr;
+    end
+  end
+
   always_comb begin
     for (int r = 0; r < TAGS; r++) begin
       written[r] = accept_valid & row_valid[r] & row_issued[r] & (row_addr[r] == accept_addr);
@@ -387,8 +428,15 @@ module tme_readeng #(
   end
 
   assign written_now = accept_valid & issue_take & (rd_req_addr == accept_addr);
-  assign accept_blocked = (|written) | written_now;
   assign write_hold = |(row_valid & row_blocking);
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      accept_blocked <= 1'b0;
+    end else begin
+      accept_blocked <= (|written) | written_now;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_rst || host_in_reset) begin

@@ -25,9 +25,9 @@ module tme_unlink (
   output logic [8:0]   fail_list,
   input  logic [56:0]  hazard_addr,
   output logic         hazard,
+  output logic         record_write,    // a record with a write is taken
   output logic         accept_valid,
-  output logic [56:0]  accept_addr,
-  input  logic         accept_blocked,  // combinational: a read of the block accepted a cycle ago is out
+  input  logic         accept_blocked,  // a read of the block in the accept registers a cycle ago was out
   input  logic         write_hold,      // such reads are still out
   output logic         wr_req_valid,
   input  logic         wr_req_ready,
@@ -73,12 +73,16 @@ module tme_unlink (
   logic [ROWS-1:0] row_valid;
   logic [ROWS-1:0] row_pin;
   logic [ROWS-1:0] row_hold;
+  logic [56:0]     accept_addr;
   logic [4:0]      accept_row;
   logic [63:0]     accept_link;
   logic [8:0]      accept_list;
   logic [7:0]      accept_slot;
   logic            accept_pin;
   logic [ROWS-1:0] accept_select;   // row written from the accept registers in this cycle
+  logic            checked_valid;   // accept registers of the cycle before, which accept_blocked answers
+  logic [4:0]      checked_row;
+  logic            checked_blocked;
   logic            oldest_fresh;
   logic            issue_fresh;
   logic [8:0]      row_list [ROWS];
@@ -101,6 +105,8 @@ module tme_unlink (
   // WRITE REQUEST
   logic request_valid;
   logic request_hold;
+  logic request_fresh;     // loaded from the accept registers, so its check is still on the way
+  logic request_held;
   logic request_sent;
   logic request_load;
   logic request_clk;
@@ -145,6 +151,7 @@ module tme_unlink (
   assign in_addr = wk_rec_valid ? wk_rec_wr_addr : cf_rec_wr_addr;
   assign in_link = wk_rec_valid ? wk_rec_wr_link : cf_rec_wr_link;
   assign in_list = wk_rec_valid ? wk_rec_wr_list : cf_rec_wr_list;
+  assign record_write = take_write;
 
   // A record's fence counts its own write, so a done completion waits for it too.
   assign in_fence = tail_next;
@@ -306,10 +313,24 @@ module tme_unlink (
   end
 
   always_ff @(posedge clk) begin
+    if (core_rst) begin
+      checked_valid <= 1'b0;
+    end else begin
+      checked_valid <= accept_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    checked_row <= accept_row;
+  end
+
+  assign checked_blocked = checked_valid & accept_blocked;
+
+  always_ff @(posedge clk) begin
     for (int row = 0; row < ROWS; row++) begin
       if (take_write && tail[4:0] == 5'(row)) begin
         row_hold[row] <= 1'b0;
-      end else if (accept_valid && accept_blocked && accept_row == 5'(row)) begin
+      end else if (checked_blocked && checked_row == 5'(row)) begin
         row_hold[row] <= 1'b1;
       end
     end
@@ -318,8 +339,11 @@ module tme_unlink (
   // WRITE REQUEST
   // A write whose block had a read out when it was accepted is held back until the read
   // engine has no such read left, so that a read and a write of one block never overlap
-  // on the host bus. The row's flag is bypassed when the row is loaded a cycle after it.
-  assign wr_req_valid = request_valid & !(request_hold & write_hold);
+  // on the host bus. The row's flag is bypassed when the row is loaded in the cycle the flag
+  // is set, and a request loaded straight from the accept registers takes the check a cycle
+  // later, before it can be sent.
+  assign request_held = request_hold | (request_fresh & accept_blocked);
+  assign wr_req_valid = request_valid & !(request_held & write_hold);
   assign request_sent = wr_req_valid & wr_req_ready;
   assign request_load = (!request_valid | request_sent) & (issue != tail) & !host_in_reset;
   assign issue_next = host_in_reset ? tail_next : (request_load ? issue + 7'd1 : issue);
@@ -334,7 +358,22 @@ module tme_unlink (
   always_ff @(posedge request_clk) begin
     wr_req_addr <= issue_fresh ? accept_addr : row_addr[issue[4:0]];
     wr_req_link <= issue_fresh ? accept_link : link_store[issue[1:0]];
-    request_hold <= row_hold[issue[4:0]] | (accept_valid & accept_blocked & (accept_row == issue[4:0]));
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      request_fresh <= 1'b0;
+    end else begin
+      request_fresh <= request_load & issue_fresh;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_load) begin
+      request_hold <= row_hold[issue[4:0]] | (checked_blocked & (checked_row == issue[4:0]));
+    end else begin
+      request_hold <= request_held;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -462,12 +501,13 @@ module tme_unlink (
 
   // RECORD READY
   // Ready is registered, so it promises one free place in the queue, the table and the link store.
+  // The queue never holds more than it promised, so a pop always leaves a place. The pop
+  // comes late from the port and joins last.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       record_ready <= 1'b0;
     end else begin
-      record_ready <= (pop ? (queue_count_taken != 4'(SPARES + 2)) : (queue_count_taken != 4'(SPARES + 1)))
-                    & (rows_next != 7'(ROWS)) & link_room;
+      record_ready <= (rows_next != 7'(ROWS)) & link_room & (pop | (queue_count_taken != 4'(SPARES + 1)));
     end
   end
 

@@ -29,7 +29,9 @@ module tme_walk #(
   output logic [7:0]                 wk_rec_wr_slot,
   output logic [8:0]                 wk_rec_wr_list,
   output logic                       launch_valid,
-  output logic [7:0]                 launch_slot,
+  output logic                       port_read,       // a launch may come in this cycle
+  output logic                       launch_again,    // the deciding walk steps on to b_next_slot with its own key
+  output logic [7:0]                 launch_slot,     // any other launch
   output logic [111:0]               launch_key,
   output logic                       e7_grant,
   output logic [7:0]                 e7_slot,
@@ -41,18 +43,20 @@ module tme_walk #(
   output logic                       fill_grant,
   output logic [8:0]                 a_list,
   output logic [56:0]                a_addr,
-  output logic [56:0]                a_tail,
+  output logic                       a_at_tail,
+  input  logic [3:0]                 a_mask,
   input  logic                       b_valid,
   input  logic [7:0]                 b_slot,
   input  logic                       b_owner_ok,
   input  logic                       b_next_nonzero,
-  input  logic                       b_is_tail,
+  input  logic                       b_linked_on,     // next block cached, and not the tail
   input  logic [3:0]                 b_mask,
   input  logic [7:0]                 b_next_slot,
   input  logic                       b_next_valid,
   input  logic [56:0]                b_next_addr,
   input  logic [183:0]               b_handles,
   input  logic [3:0]                 b_match,
+  input  logic                       b_any_match,     // b_match under b_mask
   output logic                       b_prev_valid,
   output logic [7:0]                 b_prev_slot,
   output logic                       upd_hit,
@@ -105,15 +109,18 @@ module tme_walk #(
 
   // CONTEXTS
   logic [2:0]   ctx_state [WALK_CONTEXTS];
+  logic [WALK_CONTEXTS-1:0] ctx_ready;
+  logic [WALK_CONTEXTS-1:0] ctx_writing;
   logic [111:0] ctx_key [WALK_CONTEXTS];
   logic [8:0]   ctx_list [WALK_CONTEXTS];
   logic [4:0]   ctx_ticket [WALK_CONTEXTS];
   logic [56:0]  ctx_expected [WALK_CONTEXTS];
-  logic [7:0]   ctx_cur_slot [WALK_CONTEXTS];
   logic         ctx_prev_valid [WALK_CONTEXTS];
   logic [7:0]   ctx_prev_slot [WALK_CONTEXTS];
+  logic [56:0]  ctx_prev_addr [WALK_CONTEXTS];
   logic [56:0]  ctx_head [WALK_CONTEXTS];
   logic [56:0]  ctx_tail [WALK_CONTEXTS];
+  logic         ctx_at_tail [WALK_CONTEXTS];   // expected block is the tail
   logic [3:0]   ctx_tail_mask [WALK_CONTEXTS];
   logic [7:0]   ctx_head_slot [WALK_CONTEXTS];
   logic         ctx_head_valid [WALK_CONTEXTS];
@@ -135,8 +142,8 @@ module tme_walk #(
   logic [CTX_BITS-1:0] b_ctx;
   logic         a_valid;
   logic [WALK_CONTEXTS-1:0] a_select;  // one-hot copy of a_ctx for the field select
-  logic [334:0] ctx_bundle [WALK_CONTEXTS];
-  logic [334:0] a_bundle;
+  logic [335:0] ctx_bundle [WALK_CONTEXTS];
+  logic [335:0] a_bundle;
   logic         decide_clk;
   logic [8:0]   decide_list;
   logic [4:0]   decide_ticket;
@@ -145,6 +152,10 @@ module tme_walk #(
   logic         decide_prev_valid;
   logic [7:0]   decide_prev_slot;
   logic [56:0]  decide_prev_addr;
+  logic [56:0]  decide_write_addr;
+  logic         decide_emptied;
+  logic [56:0]  a_prev_addr;
+  logic         a_emptied;
   logic [3:0]   decide_prev_mask;
   logic [56:0]  decide_head;
   logic [56:0]  decide_tail;
@@ -154,6 +165,8 @@ module tme_walk #(
   logic         decide_dirty;
   logic         decide_refreshed;
   logic         decide_failed;
+  logic         b_is_tail;
+  logic         next_is_tail;
   logic         hit;
   logic         refresh;
   logic         refresh_failed;
@@ -189,16 +202,29 @@ module tme_walk #(
   logic [3:0]   step_prev_mask;
 
   // ARBITER
-  logic [WALK_CONTEXTS-1:0] ready;
+  logic [WALK_CONTEXTS-1:0] ready_all;
+  logic [WALK_CONTEXTS-1:0] ready_plain;       // without the contexts that wait for record room
+  logic [WALK_CONTEXTS-1:0] select_all;
+  logic [WALK_CONTEXTS-1:0] select_plain;
+  logic [WALK_CONTEXTS-1:0] upper_all;
+  logic [WALK_CONTEXTS-1:0] upper_plain;
+  logic [7:0]               slot_all;
+  logic [7:0]               slot_plain;
   logic                     any_ready;
-  logic                     ready_above;
   logic [CTX_BITS-1:0]      ready_pick;
+  logic [WALK_CONTEXTS-1:0] ready_select;
+  logic [WALK_CONTEXTS-1:0] other_select;
+  logic [7:0]               ready_slot;
   logic [CTX_BITS-1:0]      pointer;
+  logic [CTX_BITS-1:0]      pointer_next;
+  logic [WALK_CONTEXTS-1:0] from_pointer;
+  logic [WALK_CONTEXTS-1:0] ahead_of_deciding;
   logic                     deciding_first;
   logic                     use_deciding;
   logic                     step_free;
   logic                     grant_deciding;
   logic                     grant_ready;
+  logic [CTX_BITS-1:0]      other_ctx;
   logic [CTX_BITS-1:0]      launch_ctx;
 
   // ENTRY MACRO 7 WRITE
@@ -213,14 +239,22 @@ module tme_walk #(
   logic [45:0]              record_handle;
   logic [1:0]               record_low;
   logic [WALK_CONTEXTS-1:0] writing;
-  logic [CTX_BITS-1:0]      write_pick;
+  logic                     any_writing;
+  logic [WALK_CONTEXTS-1:0] write_pick;
+  logic [8:0]               pick_list;
+  logic [127:0]             pick_row;
   logic [WALK_CONTEXTS-1:0] finishing;
   logic [CTX_BITS-1:0]      done_pick;
   logic [WALK_CONTEXTS-1:0] missing;
+  logic [WALK_CONTEXTS-1:0] miss_select;
   logic [CTX_BITS-1:0]      miss_pick;
+  logic [8:0]               miss_list_pick;
+  logic [56:0]              miss_addr_pick;
+  logic                     miss_pred_valid_pick;
+  logic [7:0]               miss_pred_slot_pick;
   logic                     miss_load;
   logic                     miss_clk;
-  logic [CTX_BITS-1:0]      write_ctx;
+  logic [WALK_CONTEXTS-1:0] write_owner;     // one-hot context of the row in ls_wr_row
   logic                     write_load;
   logic                     write_direct;
   logic                     write_clk;
@@ -261,7 +295,7 @@ module tme_walk #(
   // CYCLE B DECISION
   always_ff @(posedge clk) begin
     a_ctx <= launch_ctx;
-    a_select <= WALK_CONTEXTS'(1) << launch_ctx;
+    a_select <= launch_again ? (WALK_CONTEXTS'(1) << b_ctx) : other_select;
     b_ctx <= a_ctx;
   end
 
@@ -285,14 +319,31 @@ module tme_walk #(
   always_comb begin
     a_bundle = '0;
     for (int c = 0; c < WALK_CONTEXTS; c++) begin
-      a_bundle = a_bundle | ({335{a_select[c]}} & ctx_bundle[c]);
+      a_bundle = a_bundle | ({336{a_select[c]}} & ctx_bundle[c]);
     end
   end
 
   always_ff @(posedge decide_clk) begin
     {decide_list, decide_ticket, decide_match_bits, decide_expected, decide_prev_valid, decide_prev_slot,
      decide_prev_addr, decide_prev_mask, decide_head, decide_tail, decide_tail_mask, decide_head_slot,
-     decide_head_valid, decide_dirty, decide_refreshed, decide_failed} <= a_bundle;
+     decide_head_valid, decide_dirty, decide_refreshed, decide_failed, b_is_tail} <= a_bundle;
+  end
+
+  // With a match, the block empties exactly when it had one valid entry. That and the
+  // record's write address are settled in cycle A from the slot's mask, so that the address
+  // leaves for the unlink unit and the read engine from a register.
+  assign a_emptied = (a_mask != 4'd0) & ((a_mask & (a_mask - 4'd1)) == 4'd0);
+
+  always_comb begin
+    a_prev_addr = '0;
+    for (int c = 0; c < WALK_CONTEXTS; c++) begin
+      a_prev_addr = a_prev_addr | ({57{a_select[c]}} & ctx_prev_addr[c]);
+    end
+  end
+
+  always_ff @(posedge decide_clk) begin
+    decide_emptied <= a_emptied;
+    decide_write_addr <= a_emptied ? a_prev_addr : a_addr;
   end
 
   assign hit = b_owner_ok & (b_next_nonzero | b_is_tail);
@@ -303,7 +354,7 @@ module tme_walk #(
   // and reading it once more would only loop, so the walk ends with the failed-list code.
   assign refresh_failed = refresh & decide_refreshed;
   assign live_match = b_match & b_mask;
-  assign any_match = |live_match;
+  assign any_match = b_any_match;
 
   always_comb begin
     match_index = 2'd3;
@@ -314,12 +365,13 @@ module tme_walk #(
     end
   end
 
+  // Every use of emptied goes with a match.
   assign new_mask = b_mask & ~(4'b0001 << match_index);
-  assign emptied = new_mask == 4'd0;
+  assign emptied = decide_emptied;
   assign on_head = !decide_prev_valid;
   assign consume = hit & any_match;
   assign ends = hit & (any_match | b_is_tail);
-  assign move_cached = hit & !any_match & !b_is_tail & b_next_valid;
+  assign move_cached = b_owner_ok & b_linked_on & !any_match;
   assign move_read = hit & !any_match & !b_is_tail & !b_next_valid;
   assign needs_e7 = consume & emptied & !on_head;
   assign needs_write = consume & !(emptied & on_head);
@@ -393,6 +445,7 @@ module tme_walk #(
   assign step_prev_slot = moving ? b_slot : decide_prev_slot;
   assign step_prev_addr = moving ? decide_expected : decide_prev_addr;
   assign step_prev_mask = moving ? b_mask : decide_prev_mask;
+  assign next_is_tail = b_next_addr == decide_tail;
 
   assign b_prev_valid = decide_prev_valid;
   assign b_prev_slot = decide_prev_slot;
@@ -416,38 +469,89 @@ module tme_walk #(
   assign ahead_pred_slot = b_slot;
 
   // ARBITER
-  // Head launches, entry macro 7 writes and fills come from registers. Only the deciding
-  // context joins late, so it is placed against the registered round-robin winner.
+  // Head launches, entry macro 7 writes and fills come from registers. The round-robin pick
+  // is made with and without the contexts that wait for record room, and the unlink unit's
+  // ready, which comes late from the far side of the block, chooses between them. Only the
+  // deciding context joins later still, so its launch is the last mux stage.
+  // Lowest request at or above the pointer, else the lowest, one-hot
+  function automatic logic [WALK_CONTEXTS-1:0] round_robin(input logic [WALK_CONTEXTS-1:0] request);
+    logic [WALK_CONTEXTS-1:0] upper;
+    logic [WALK_CONTEXTS-1:0] pool;
+    upper = request & from_pointer;
+    pool = (|upper) ? upper : request;
+    for (int c = 0; c < WALK_CONTEXTS; c++) begin
+      round_robin[c] = pool[c] & !(|(pool & ((WALK_CONTEXTS'(1) << c) - WALK_CONTEXTS'(1))));
+    end
+  endfunction
+
+  // Slot of the lowest request, zero with none. A tree of two-way selects keeps the slot
+  // four selects from the requests, where the one-hot pick took eight levels more.
+  function automatic logic [7:0] first_slot(input logic [WALK_CONTEXTS-1:0] request,
+                                            input logic [WALK_CONTEXTS*8-1:0] slots);
+    logic [WALK_CONTEXTS-1:0]   valid;
+    logic [WALK_CONTEXTS*8-1:0] slot;
+    valid = request;
+    for (int c = 0; c < WALK_CONTEXTS; c++) begin
+      slot[8*c +: 8] = {8{request[c]}} & slots[8*c +: 8];
+    end
+    for (int level = 1; level <= CTX_BITS; level++) begin
+      for (int c = 0; c < (WALK_CONTEXTS >> level); c++) begin
+        slot[8*c +: 8] = valid[2*c] ? slot[16*c +: 8] : slot[16*c + 8 +: 8];
+        valid[c] = valid[2*c] | valid[2*c + 1];
+      end
+    end
+    first_slot = slot[7:0];
+  endfunction
+
+  function automatic logic [CTX_BITS-1:0] encode(input logic [WALK_CONTEXTS-1:0] select);
+    encode = '0;
+    for (int c = 0; c < WALK_CONTEXTS; c++) begin
+      encode = encode | ({CTX_BITS{select[c]}} & CTX_BITS'(c));
+    end
+  endfunction
+
   always_comb begin
     for (int c = 0; c < WALK_CONTEXTS; c++) begin
-      ready[c] = (ctx_state[c] == READY) & (!ctx_retry[c] | wk_rec_ready);
+      ready_all[c] = ctx_ready[c];
+      ready_plain[c] = ready_all[c] & !ctx_retry[c];
+    end
+  end
+
+  assign select_all = round_robin(ready_all);
+  assign select_plain = round_robin(ready_plain);
+
+  // Contexts ahead of the deciding one in round-robin order from the pointer
+  always_comb begin
+    for (int c = 0; c < WALK_CONTEXTS; c++) begin
+      if (pointer <= b_ctx) begin
+        ahead_of_deciding[c] = (CTX_BITS'(c) >= pointer) & (CTX_BITS'(c) < b_ctx);
+      end else begin
+        ahead_of_deciding[c] = (CTX_BITS'(c) >= pointer) | (CTX_BITS'(c) < b_ctx);
+      end
     end
   end
 
   always_comb begin
-    ready_above = 1'b0;
-    ready_pick = '0;
-    for (int c = WALK_CONTEXTS - 1; c >= 0; c--) begin
-      if (ready[c]) begin
-        ready_pick = CTX_BITS'(c);
-      end
-    end
-    for (int c = WALK_CONTEXTS - 1; c >= 0; c--) begin
-      if (ready[c] && CTX_BITS'(c) >= pointer) begin
-        ready_above = 1'b1;
-      end
-    end
-    if (ready_above) begin
-      for (int c = WALK_CONTEXTS - 1; c >= 0; c--) begin
-        if (ready[c] && CTX_BITS'(c) >= pointer) begin
-          ready_pick = CTX_BITS'(c);
-        end
-      end
+    if (wk_rec_ready) begin
+      ready_select = select_all;
+      any_ready = |ready_all;
+      deciding_first = !(|(ready_all & ahead_of_deciding));
+    end else begin
+      ready_select = select_plain;
+      any_ready = |ready_plain;
+      deciding_first = !(|(ready_plain & ahead_of_deciding));
     end
   end
 
-  assign any_ready = |ready;
-  assign deciding_first = !any_ready | (((b_ctx >= pointer) == ready_above) ? (b_ctx < ready_pick) : (b_ctx >= pointer));
+  assign ready_pick = encode(ready_select);
+
+  // The launched slot takes the same pick without the one-hot select.
+  assign upper_all = ready_all & from_pointer;
+  assign upper_plain = ready_plain & from_pointer;
+  assign slot_all = (|upper_all) ? first_slot(upper_all, hold_cur_slot) : first_slot(ready_all, hold_cur_slot);
+  assign slot_plain = (|upper_plain) ? first_slot(upper_plain, hold_cur_slot) : first_slot(ready_plain, hold_cur_slot);
+  assign ready_slot = wk_rec_ready ? slot_all : slot_plain;
+
   assign use_deciding = relaunch & deciding_first;
 
   assign e7_grant = e7_valid & !head_launch;
@@ -457,37 +561,56 @@ module tme_walk #(
   assign grant_ready = step_free & any_ready & !use_deciding;
 
   // The same as any grant, written so that the round-robin compare stays off the macro enables.
+  // The macros themselves are read whenever a launch may come, from registers alone, and a
+  // read that no launch follows is ignored.
   assign launch_valid = head_launch | (step_free & (relaunch | any_ready));
+  assign port_read = head_launch | (step_free & (b_valid | (|ready_all)));
+  assign launch_again = grant_deciding;
+
+  assign other_ctx = head_launch ? head_launch_ctx : ready_pick;
+  assign other_select = head_launch ? (WALK_CONTEXTS'(1) << head_launch_ctx) : ready_select;
+  assign launch_ctx = launch_again ? b_ctx : other_ctx;
 
   always_comb begin
-    if (head_launch) begin
-      launch_ctx = head_launch_ctx;
-      launch_slot = head_launch_slot;
-    end else if (use_deciding) begin
-      launch_ctx = b_ctx;
-      launch_slot = b_next_slot;
-    end else begin
-      launch_ctx = ready_pick;
-      launch_slot = ctx_cur_slot[ready_pick];
+    launch_key = '0;
+    for (int c = 0; c < WALK_CONTEXTS; c++) begin
+      launch_key = launch_key | ({112{other_select[c]}} & ctx_key[c]);
     end
   end
 
-  assign launch_key = ctx_key[launch_ctx];
+  assign launch_slot = head_launch ? head_launch_slot : ready_slot;
+
+  // The pointer is kept as a mask of the contexts at or above it as well.
+  always_comb begin
+    pointer_next = pointer;
+    if (grant_deciding) begin
+      pointer_next = successor(b_ctx);
+    end else if (grant_ready) begin
+      pointer_next = successor(ready_pick);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       pointer <= '0;
-    end else if (grant_deciding) begin
-      pointer <= successor(b_ctx);
-    end else if (grant_ready) begin
-      pointer <= successor(ready_pick);
+      from_pointer <= '1;
+    end else begin
+      pointer <= pointer_next;
+      from_pointer <= '1 << pointer_next;
     end
   end
 
   // CYCLE A FIELDS
-  assign a_list = ctx_list[a_ctx];
-  assign a_addr = ctx_expected[a_ctx];
-  assign a_tail = ctx_tail[a_ctx];
+  always_comb begin
+    a_list = '0;
+    a_addr = '0;
+    a_at_tail = 1'b0;
+    for (int c = 0; c < WALK_CONTEXTS; c++) begin
+      a_list = a_list | ({9{a_select[c]}} & ctx_list[c]);
+      a_addr = a_addr | ({57{a_select[c]}} & ctx_expected[c]);
+      a_at_tail = a_at_tail | (a_select[c] & ctx_at_tail[c]);
+    end
+  end
 
   // ENTRY MACRO 7 WRITE
   always_ff @(posedge clk) begin
@@ -512,7 +635,7 @@ module tme_walk #(
   always_comb begin
     for (int c = 0; c < WALK_CONTEXTS; c++) begin
       reporting[c] = ctx_state[c] == REPORT;
-      writing[c] = (ctx_state[c] == STATE_WRITE) & !(ls_wr_valid & (write_ctx == CTX_BITS'(c)));
+      writing[c] = ctx_writing[c] & !(ls_wr_valid & write_owner[c]);
       finishing[c] = (ctx_state[c] == DONE) & !(e7_valid & (e7_ctx == CTX_BITS'(c)));
       missing[c] = (ctx_state[c] == MISS) & !ctx_failed[c] & !ctx_empty[c];
     end
@@ -520,24 +643,33 @@ module tme_walk #(
 
   always_comb begin
     report_pick = '0;
-    write_pick = '0;
     done_pick = '0;
-    miss_pick = '0;
     for (int c = WALK_CONTEXTS - 1; c >= 0; c--) begin
       if (reporting[c]) begin
         report_pick = CTX_BITS'(c);
       end
-      if (writing[c]) begin
-        write_pick = CTX_BITS'(c);
-      end
       if (finishing[c]) begin
         done_pick = CTX_BITS'(c);
       end
-      if (missing[c]) begin
-        miss_pick = CTX_BITS'(c);
-      end
     end
   end
+
+  // One-hot miss pick for the request fields
+  always_comb begin
+    miss_list_pick = '0;
+    miss_addr_pick = '0;
+    miss_pred_valid_pick = 1'b0;
+    miss_pred_slot_pick = '0;
+    for (int c = 0; c < WALK_CONTEXTS; c++) begin
+      miss_select[c] = missing[c] & !(|(missing & ((WALK_CONTEXTS'(1) << c) - WALK_CONTEXTS'(1))));
+      miss_list_pick = miss_list_pick | ({9{miss_select[c]}} & ctx_list[c]);
+      miss_addr_pick = miss_addr_pick | ({57{miss_select[c]}} & ctx_expected[c]);
+      miss_pred_valid_pick = miss_pred_valid_pick | (miss_select[c] & ctx_prev_valid[c]);
+      miss_pred_slot_pick = miss_pred_slot_pick | ({8{miss_select[c]}} & ctx_prev_slot[c]);
+    end
+  end
+
+  assign miss_pick = encode(miss_select);
 
   assign wk_rec_valid = b_record | (|reporting);
   assign report_accept = !b_record & (|reporting) & wk_rec_ready;
@@ -564,7 +696,7 @@ module tme_walk #(
   end
 
   assign wk_rec_wr = b_record & needs_write;
-  assign wk_rec_wr_addr = emptied ? decide_prev_addr : decide_expected;
+  assign wk_rec_wr_addr = decide_write_addr;
   assign wk_rec_wr_link = {b_next_addr, 3'd0, emptied ? decide_prev_mask : new_mask};
   assign wk_rec_wr_slot = emptied ? decide_prev_slot : b_slot;
   assign wk_rec_wr_list = decide_list;
@@ -572,14 +704,29 @@ module tme_walk #(
   // LIST-STATE WRITE AND DONE
   // The row goes out from a register, because the list-state banks lie far away. A step
   // that ends with a row to write loads it straight from cycle B when nothing else waits.
-  assign write_direct = commit & ends & row_dirty & !(|writing) & (!ls_wr_valid | ls_wr_ready);
-  assign write_load = ((|writing) & (!ls_wr_valid | ls_wr_ready)) | write_direct;
+  // Waiting rows take the register first, so the late cycle-B outcome only enables it.
+  assign any_writing = |writing;
+  assign write_direct = commit & ends & row_dirty & !any_writing & (!ls_wr_valid | ls_wr_ready);
+  assign write_load = (any_writing & (!ls_wr_valid | ls_wr_ready)) | write_direct;
+
+  always_comb begin
+    for (int c = 0; c < WALK_CONTEXTS; c++) begin
+      write_pick[c] = writing[c] & !(|(writing & ((WALK_CONTEXTS'(1) << c) - WALK_CONTEXTS'(1))));
+    end
+    pick_list = '0;
+    pick_row = '0;
+    for (int c = 0; c < WALK_CONTEXTS; c++) begin
+      pick_list = pick_list | ({9{write_pick[c]}} & ctx_list[c]);
+      pick_row = pick_row | ({128{write_pick[c]}} & {ctx_tail_mask[c], 1'b1, ctx_head_valid[c], ctx_head_slot[c],
+                                                       ctx_tail[c], ctx_head[c]});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       ls_wr_valid <= 1'b0;
     end else if (!ls_wr_valid || ls_wr_ready) begin
-      ls_wr_valid <= (|writing) | write_direct;
+      ls_wr_valid <= any_writing | write_direct;
     end
   end
 
@@ -590,17 +737,11 @@ module tme_walk #(
     .gated_clk   (write_clk)
   );
 
+  // The picked fields are zero when no row waits, so they are ORed with the direct ones.
   always_ff @(posedge write_clk) begin
-    if (write_direct) begin
-      write_ctx <= b_ctx;
-      ls_wr_list <= decide_list;
-      ls_wr_row <= {row_tail_mask, 1'b1, row_head_valid, row_head_slot, row_tail, row_head};
-    end else begin
-      write_ctx <= write_pick;
-      ls_wr_list <= ctx_list[write_pick];
-      ls_wr_row <= {ctx_tail_mask[write_pick], 1'b1, ctx_head_valid[write_pick], ctx_head_slot[write_pick],
-                    ctx_tail[write_pick], ctx_head[write_pick]};
-    end
+    write_owner <= write_pick | ({WALK_CONTEXTS{!any_writing}} & (WALK_CONTEXTS'(1) << b_ctx));
+    ls_wr_list <= pick_list | ({9{!any_writing}} & decide_list);
+    ls_wr_row <= pick_row | ({128{!any_writing}} & {row_tail_mask, 1'b1, row_head_valid, row_head_slot, row_tail, row_head});
   end
 
   assign done_valid = |finishing;
@@ -627,10 +768,10 @@ module tme_walk #(
 
   always_ff @(posedge miss_clk) begin
     miss_ctx <= miss_pick;
-    miss_list <= ctx_list[miss_pick];
-    miss_addr <= ctx_expected[miss_pick];
-    miss_pred_valid <= ctx_prev_valid[miss_pick];
-    miss_pred_slot <= ctx_prev_slot[miss_pick];
+    miss_list <= miss_list_pick;
+    miss_addr <= miss_addr_pick;
+    miss_pred_valid <= miss_pred_valid_pick;
+    miss_pred_slot <= miss_pred_slot_pick;
   end
 
   always_comb begin
@@ -642,7 +783,9 @@ module tme_walk #(
 
   // CONTEXT STORAGE
   // Each context has two clock gates, one for the fields loaded at the start and one for
-  // the fields that a step changes, so that no field needs a hold mux.
+  // the fields that a step changes, so that no field needs a hold mux. A context is loaded
+  // only while idle and steps only while launched, so the step fields take the start row
+  // by the idle state, which is known early, rather than by the start itself.
   for (genvar c = 0; c < WALK_CONTEXTS; c++) begin : g_ctx
     logic         load;
     logic         step_done;
@@ -662,6 +805,7 @@ module tme_walk #(
     logic [3:0]   prev_mask;
     logic [56:0]  head;
     logic [56:0]  tail;
+    logic         at_tail;
     logic [3:0]   tail_mask;
     logic [7:0]   head_slot;
     logic         head_valid;
@@ -672,70 +816,86 @@ module tme_walk #(
     logic         refreshed;
     logic         failed;
     logic         empty;
+    logic         idle;
+    logic [2:0]   state_next;
+    logic         ready_flag;
+    logic         write_flag;
 
     assign load = start_valid & (start_ctx == CTX_BITS'(c));
+    assign idle = state == IDLE;
     assign step_done = commit & (b_ctx == CTX_BITS'(c));
     assign woken = wake_valid & (wake_ctx == CTX_BITS'(c));
     assign aborted = host_in_reset & (((state == MISS) & !empty) | (state == WAIT)) & !woken;
 
+    always_comb begin
+      state_next = state;
+      case (state)
+        IDLE: begin
+          if (load) begin
+            state_next = start_state;
+          end
+        end
+        READY: begin
+          if (grant_ready && ready_select[c]) begin
+            state_next = STEP;
+          end
+        end
+        STEP: begin
+          if (b_valid && b_ctx == CTX_BITS'(c)) begin
+            state_next = decided_state;
+          end
+        end
+        MISS: begin
+          if (host_in_reset || failed || empty) begin
+            state_next = REPORT;
+          end else if (miss_load && miss_select[c]) begin
+            state_next = WAIT;
+          end
+        end
+        WAIT: begin
+          if (woken) begin
+            if (failed) begin
+              state_next = REPORT;
+            end else if (wake_kind == WAKE_LINK) begin
+              state_next = READY;
+            end else if (wake_kind == WAKE_DROP) begin
+              state_next = MISS;
+            end else begin
+              state_next = REPORT;
+            end
+          end else if (host_in_reset) begin
+            state_next = REPORT;
+          end
+        end
+        REPORT: begin
+          if (report_accept && report_pick == CTX_BITS'(c)) begin
+            state_next = dirty ? STATE_WRITE : DONE;
+          end
+        end
+        STATE_WRITE: begin
+          if (ls_wr_ready && write_owner[c]) begin
+            state_next = DONE;
+          end
+        end
+        default: begin
+          if (finishing[c] && done_pick == CTX_BITS'(c)) begin
+            state_next = IDLE;
+          end
+        end
+      endcase
+    end
+
+    // Ready and state-write flags are kept as flops of their own, because the picks over all
+    // contexts start from them.
     always_ff @(posedge clk) begin
       if (core_rst) begin
         state <= IDLE;
+        ready_flag <= 1'b0;
+        write_flag <= 1'b0;
       end else begin
-        case (state)
-          IDLE: begin
-            if (load) begin
-              state <= start_state;
-            end
-          end
-          READY: begin
-            if (grant_ready && ready_pick == CTX_BITS'(c)) begin
-              state <= STEP;
-            end
-          end
-          STEP: begin
-            if (b_valid && b_ctx == CTX_BITS'(c)) begin
-              state <= decided_state;
-            end
-          end
-          MISS: begin
-            if (host_in_reset || failed || empty) begin
-              state <= REPORT;
-            end else if (miss_load && miss_pick == CTX_BITS'(c)) begin
-              state <= WAIT;
-            end
-          end
-          WAIT: begin
-            if (woken) begin
-              if (failed) begin
-                state <= REPORT;
-              end else if (wake_kind == WAKE_LINK) begin
-                state <= READY;
-              end else if (wake_kind == WAKE_DROP) begin
-                state <= MISS;
-              end else begin
-                state <= REPORT;
-              end
-            end else if (host_in_reset) begin
-              state <= REPORT;
-            end
-          end
-          REPORT: begin
-            if (report_accept && report_pick == CTX_BITS'(c)) begin
-              state <= dirty ? STATE_WRITE : DONE;
-            end
-          end
-          STATE_WRITE: begin
-            if (ls_wr_ready && write_ctx == CTX_BITS'(c)) begin
-              state <= DONE;
-            end
-          end
-          default: begin
-            if (finishing[c] && done_pick == CTX_BITS'(c)) begin
-              state <= IDLE;
-            end
-          end
-        endcase
+        state <= state_next;
+        ready_flag <= state_next == READY;
+        write_flag <= state_next == STATE_WRITE;
       end
     end
 
@@ -744,7 +904,7 @@ module tme_walk #(
         retry <= 1'b0;
       end else if (cancel && b_ctx == CTX_BITS'(c)) begin
         retry <= 1'b1;
-      end else if (grant_ready && ready_pick == CTX_BITS'(c)) begin
+      end else if (grant_ready && ready_select[c]) begin
         retry <= 1'b0;
       end
     end
@@ -813,30 +973,40 @@ module tme_walk #(
       .gated_clk   (step_clk)
     );
 
+    // Only a moving step changes the tail flag. A step keeps the tail unless it consumes,
+    // and then the walk ends.
     always_ff @(posedge step_clk) begin
-      expected <= load ? start_row[56:0] : step_expected;
-      prev_valid <= !load & step_prev_valid;
+      expected <= idle ? start_row[56:0] : step_expected;
+      prev_valid <= !idle & step_prev_valid;
       prev_slot <= step_prev_slot;
       prev_addr <= step_prev_addr;
       prev_mask <= step_prev_mask;
-      head <= load ? start_row[56:0] : row_head;
-      tail <= load ? start_row[113:57] : row_tail;
-      tail_mask <= load ? start_row[127:124] : row_tail_mask;
-      head_slot <= load ? start_row[121:114] : row_head_slot;
-      head_valid <= load ? start_row[122] : row_head_valid;
-      dirty <= !load & row_dirty;
+      head <= idle ? start_row[56:0] : row_head;
+      tail <= idle ? start_row[113:57] : row_tail;
+      tail_mask <= idle ? start_row[127:124] : row_tail_mask;
+      head_slot <= idle ? start_row[121:114] : row_head_slot;
+      head_valid <= idle ? start_row[122] : row_head_valid;
+      dirty <= !idle & row_dirty;
+      if (idle) begin
+        at_tail <= start_row[56:0] == start_row[113:57];
+      end else begin
+        at_tail <= moving ? next_is_tail : b_is_tail;
+      end
     end
 
     assign ctx_state[c] = state;
+    assign ctx_ready[c] = ready_flag;
+    assign ctx_writing[c] = write_flag;
     assign ctx_key[c] = key;
     assign ctx_list[c] = list;
     assign ctx_ticket[c] = ticket;
     assign ctx_expected[c] = expected;
-    assign ctx_cur_slot[c] = cur_slot;
     assign ctx_prev_valid[c] = prev_valid;
     assign ctx_prev_slot[c] = prev_slot;
+    assign ctx_prev_addr[c] = prev_addr;
     assign ctx_head[c] = head;
     assign ctx_tail[c] = tail;
+    assign ctx_at_tail[c] = at_tail;
     assign ctx_tail_mask[c] = tail_mask;
     assign ctx_head_slot[c] = head_slot;
     assign ctx_head_valid[c] = head_valid;
@@ -846,7 +1016,7 @@ module tme_walk #(
     assign ctx_failed[c] = failed;
     assign ctx_empty[c] = empty;
     assign ctx_bundle[c] = {list, ticket, key[63:0], expected, prev_valid, prev_slot, prev_addr, prev_mask, head, tail,
-                            tail_mask, head_slot, head_valid, dirty, refreshed, failed};
+                            tail_mask, head_slot, head_valid, dirty, refreshed, failed, at_tail};
 
     // HELD SLOTS
     assign hold_cur_valid[c] = (state == READY) | (state == STEP);
