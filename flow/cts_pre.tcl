@@ -5,9 +5,12 @@ set ::env(SKIP_REPORT_METRICS) 1
 
 # ROOT DRIVERS
 # A strong buffer at each clock pin drives the trunk down to the tree's root. Left to the tree builder, the pin's net
-# got five small repeaters and 170 ps.
+# got five small repeaters and 170 ps. Once legal it is made firm, so that no later legalisation moves it off the pin.
+# It becomes an inverter when the tree below it would otherwise invert the clock.
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 set ::root_clocks [dict create]
+set root_buffers {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set port [$block findBTerm [get_full_name $source]]
@@ -23,29 +26,279 @@ foreach clock [all_clocks] {
     set box [lindex [$port getBPins] 0]
     $driver setLocation [[$box getBBox] xMin] [[$box getBBox] yMin]
     $driver setPlacementStatus PLACED
+    lappend root_buffers $driver
     dict set ::root_clocks [$root getName] [get_name $clock]
   }
 }
+
+# LEAF DRIVERS
+# Every register hangs one cell below the tree's taps: its clock gate if it is gated, a BUFx12f if it is free. Over the
+# loads in use ICGx8DC and BUFx12f differ by 3 ps at most at both corners, so the gates take that size. Clusters hold
+# at most 24 registers within 60 um, and each macro clock pin gets a BUFx12f at the pin. Gate placement holds a copy
+# near its enable logic when the enable has little slack, so a gate whose registers lie away from it or apart drives
+# them through a BUFx12f at each cluster. Those registers come one cell later than the rest. Gates are never moved
+# or copied here.
+set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set leaf_size 24
+set leaf_extent [expr {60 * $units}]
+set leaf_reach [expr {20 * $units}]
+set tap_load 40 ;# fF
+set tap_extent [expr {40 * $units}]
+set ::tree_group_load 35 ;# fF
+
+proc halve {loads} {
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+proc extent {loads} {
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc split_leaf {sinks size limit} {
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $size && [extent $sinks] <= $limit)} {
+    return [list $sinks]
+  }
+  return [concat {*}[lmap part [halve $sinks] {split_leaf $part $size $limit}]]
+}
+
+set ::tree_wire_cap 0.17 ;# fF per um
+set ::tree_pin_caps [dict create]
+
+proc input_cap {iterm} {
+  set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+  if {![dict exists $::tree_pin_caps $key]} {
+    dict set ::tree_pin_caps $key [get_property [lindex [get_lib_pins */$key] 0] capacitance]
+  }
+  return [dict get $::tree_pin_caps $key]
+}
+
+# Pin and wire load of a net over the loads, in fF, with its driver at the middle.
+proc net_load {loads} {
+  set wire [expr {[extent $loads] * max(1.0, 0.6 * sqrt([llength $loads] + 1)) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  return [expr {$::tree_wire_cap * $wire + [tcl::mathop::+ {*}[lmap load $loads {input_cap [lindex $load 2]}]]}]
+}
+
+proc split_load {loads limit reach} {
+  if {[llength $loads] == 1 || ([net_load $loads] <= $limit && [extent $loads] <= $reach)} {
+    return [list $loads]
+  }
+  return [concat {*}[lmap part [halve $loads] {split_load $part $limit $reach}]]
+}
+
+proc centre {loads} {
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  return [list [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]]
+}
+
+proc input_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  return $sinks
+}
+
+proc drive {block master name loads} {
+  set driver [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  foreach load $loads {
+    [lindex $load 2] disconnect
+    [lindex $load 2] connect $net
+  }
+  $driver setLocation {*}[centre $loads]
+  $driver setPlacementStatus PLACED
+  return $driver
+}
+
+proc feed {block master net loads name} {
+  set driver [drive $block $master $name $loads]
+  [$driver findITerm A] connect $net
+  lassign [centre $loads] x y
+  return [list $x $y [$driver findITerm A]]
+}
+
+set leaves [dict create]
+set leaf_count 0
+set gate_repeaters 0
+dict for {root clock} $::root_clocks {
+  set inputs {}
+  set gates {}
+  set registers {}
+  set macro_pins {}
+  foreach sink [input_sinks [$block findNet $root]] {
+    set inst [[lindex $sink 2] getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_pins $sink
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $sink
+    } elseif {[[$inst getMaster] isSequential]} {
+      lappend registers $sink
+    }
+  }
+
+  foreach sink $gates {
+    set gate [[lindex $sink 2] getInst]
+    $gate swapMaster $gate_master
+    lappend inputs $sink
+    set gated [[$gate findITerm GCLK] getNet]
+    set clusters [split_leaf [input_sinks $gated] $leaf_size $leaf_extent]
+    lassign [centre [lindex $clusters 0]] x y
+    if {[llength $clusters] > 1 || abs($x - [lindex $sink 0]) + abs($y - [lindex $sink 1]) > $leaf_reach} {
+      foreach cluster $clusters {
+        feed $block $leaf_master $gated $cluster clock_leaf_[incr leaf_count]
+        incr gate_repeaters
+      }
+    }
+  }
+
+  foreach cluster [concat [split_leaf $registers $leaf_size $leaf_extent] [lmap pin $macro_pins {list $pin}]] {
+    set buffer [drive $block $leaf_master clock_leaf_[incr leaf_count] $cluster]
+    lappend inputs [list {*}[centre $cluster] [$buffer findITerm A]]
+  }
+  dict set leaves $root [lmap input $inputs {list {*}[lrange [[lindex $input 2] getAvgXY] 1 2] [lindex $input 2]}]
+  puts "Clock $root: [llength $inputs] leaf drivers, [llength $gates] of them clock gates, [llength $macro_pins] macro clock pins"
+}
+puts "Buffers below clock gates at their clusters: $gate_repeaters"
+
+# CLOCK TREE
+# The tree above the leaf drivers is built here. The tree builder's own put ten cells between the pin and a register,
+# and its clusters left some drivers on long wires. Leaf drivers are cut into taps of at most 40 fF within 40 um. The
+# box of a clock's taps is then halved across its longer side until boxes are 60 um or less, so that every tap sits at
+# the same depth and each level's wires are about as long in every branch. An inverter at the middle of each box
+# drives its halves, and the taps of a last box are driven in groups of at most 35 fF by inverters at the groups'
+# middles. Inverters are about 8 ps a stage faster than buffers here. Each cell is sized by its load on M6 and M7.
+set ::tree_inverters {}
+set box_extent [expr {60 * $units}]
+
+proc tree_cell {block loads name kind {place {}}} {
+  set points $loads
+  if {[llength $place]} {
+    lappend points [list {*}[lrange $place 0 1] ""]
+  }
+  set load [net_load $loads]
+  if {[llength $place]} {
+    set load [expr {$load + $::tree_wire_cap * ([extent $points] - [extent $loads]) / [$block getDbUnitsPerMicron]}]
+  }
+  if {$kind eq "tap"} {
+    set cell [expr {$load <= 30 ? "BUFx12f" : ($load <= 50 ? "BUFx16f" : "BUFx24")}]
+  } else {
+    set cell [expr {$load <= 15 ? "INVx8" : ($load <= 30 ? "INVx11" : "INVx13")}]
+  }
+  set driver [drive $block [[ord::get_db] findMaster ${cell}_ASAP7_75t_L] $name $loads]
+  if {$kind ne "tap"} {
+    lappend ::tree_inverters $driver
+  }
+  if {[llength $place]} {
+    $driver setLocation {*}[lrange $place 0 1]
+  } else {
+    set place [centre $loads]
+  }
+  return [list {*}[lrange $place 0 1] [$driver findITerm A]]
+}
+
+proc inside {loads box last} {
+  lassign $box x0 y0 x1 y1
+  lassign $last lx1 ly1
+  set found {}
+  foreach load $loads {
+    lassign $load x y
+    if {$x >= $x0 && $y >= $y0 && ($x < $x1 || $x1 == $lx1) && ($y < $y1 || $y1 == $ly1)} {
+      lappend found $load
+    }
+  }
+  return $found
+}
+
+proc tree_box {block taps box ways name} {
+  if {![llength $ways]} {
+    set index 0
+    set groups [split_load $taps $::tree_group_load [expr {1 << 30}]]
+    return [lmap group $groups {tree_cell $block $group ${name}_[incr index] trunk}]
+  }
+  lassign $box x0 y0 x1 y1
+  if {[lindex $ways 0] eq "x"} {
+    set middle [expr {($x0 + $x1) / 2}]
+    set halves [list [list $x0 $y0 $middle $y1] [list $middle $y0 $x1 $y1]]
+  } else {
+    set middle [expr {($y0 + $y1) / 2}]
+    set halves [list [list $x0 $y0 $x1 $middle] [list $x0 $middle $x1 $y1]]
+  }
+  set children {}
+  set index 0
+  foreach half $halves {
+    set half_taps [inside $taps $half [lrange $box 2 3]]
+    if {[llength $half_taps]} {
+      lappend children {*}[tree_box $block $half_taps $half [lrange $ways 1 end] ${name}_$index]
+    }
+    incr index
+  }
+  return [list [tree_cell $block $children $name trunk [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]]]
+}
+
+dict for {root inputs} $leaves {
+  set taps {}
+  foreach cluster [split_load $inputs $tap_load $tap_extent] {
+    lappend taps [tree_cell $block $cluster ${root}_tap_[llength $taps] tap]
+  }
+  set xs [lmap tap $taps {lindex $tap 0}]
+  set ys [lmap tap $taps {lindex $tap 1}]
+  set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+  set width [expr {[lindex $box 2] - [lindex $box 0]}]
+  set height [expr {[lindex $box 3] - [lindex $box 1]}]
+  set ways {}
+  while {max($width, $height) > $box_extent} {
+    if {$width >= $height} {
+      lappend ways x
+      set width [expr {$width / 2}]
+    } else {
+      lappend ways y
+      set height [expr {$height / 2}]
+    }
+  }
+  set top [tree_box $block $taps $box $ways ${root}_tree]
+  set inverters [expr {[llength $ways] + 1}]
+  if {[llength $top] > 1} {
+    set top [list [tree_cell $block $top ${root}_tree trunk]]
+    incr inverters
+  }
+  set root_net [$block findNet $root]
+  [lindex $top 0 2] connect $root_net
+  if {$inverters % 2} {
+    [[$root_net getFirstOutput] getInst] swapMaster [[ord::get_db] findMaster INVx13_ASAP7_75t_L]
+  }
+  lappend ::tree_inverters [[$root_net getFirstOutput] getInst]
+  puts "Clock $root: [llength $taps] taps, halved [join $ways {}] above them, [expr {$inverters + $inverters % 2}] inverters"
+}
+
+# The flow clones every clock inverter at each of its loads, which would undo the tree, unless it is dont_touch.
+foreach inverter $::tree_inverters {
+  $inverter setDoNotTouch 1
+}
 detailed_placement
+foreach driver $root_buffers {
+  $driver setPlacementStatus FIRM
+}
 
 # TRUNK WIRES
 set_wire_rc -clock -layers $::env(CLOCK_TRUNK_LAYERS)
-
-# MACRO CLOCK PINS
-# The tree builder would put the macros on a tree of their own, clocked well before the registers. Their clock pins
-# are taken off the clock nets here and hung on the register tree once it is built.
-set ::macro_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![sta::is_clock [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]]} {
-      continue
-    }
-    lappend ::macro_clock_pins [list $iterm [$net getName]]
-    $iterm disconnect
-  }
-}
-puts "Took [llength $::macro_clock_pins] macro clock pins off the clock nets"
