@@ -44,6 +44,20 @@ names = ["m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "m_axi_awid", "m_axi_aw
          "m_axi_awaddr[5]", "m_axi_awaddr[6]"]
 reason = "fixed AXI fields: two-beat 64-byte INCR reads of 128-byte blocks, and single 8-byte link-word writes with one fixed ID at byte 120 of a block"
 
+[[allow]]
+what = "constant_output"
+names = ["m_axi_wdata[4]", "m_axi_wdata[5]", "m_axi_wdata[6]", "m_axi_wdata[68]", "m_axi_wdata[69]", "m_axi_wdata[70]",
+         "m_axi_wdata[132]", "m_axi_wdata[133]", "m_axi_wdata[134]", "m_axi_wdata[196]", "m_axi_wdata[197]",
+         "m_axi_wdata[198]", "m_axi_wdata[260]", "m_axi_wdata[261]", "m_axi_wdata[262]", "m_axi_wdata[324]",
+         "m_axi_wdata[325]", "m_axi_wdata[326]", "m_axi_wdata[388]", "m_axi_wdata[389]", "m_axi_wdata[390]",
+         "m_axi_wdata[452]", "m_axi_wdata[453]", "m_axi_wdata[454]"]
+reason = "bits 6:4 of the link word are reserved and written as zero (TME interface note, Link word), in each of the eight lanes that carry the word"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bid[0]", "m_axi_bid[1]", "m_axi_bid[2]", "m_axi_bid[3]", "m_axi_bid[4]"]
+reason = "every link-word write uses ID 0 and responses come back in order, so the response ID carries nothing"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "aresetn"]
