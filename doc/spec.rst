@@ -45,15 +45,15 @@ A walk serves one arrival on one list. It starts with the list's state row, foll
 
 A cached step is fixed at two cycles.
 
-* Cycle A. The slot address is in the macros. The eight entry macros return the whole block (1024 bits), which goes straight to the four comparators, and the match vector is registered. The link macro returns the slot's owning list and block address, which are checked against the context's expectation and registered with the slot's next slot, next valid and valid mask from flops, and the link word from entry macro 7.
-* Cycle B. The context takes its decision. The arbiter picks one ready context, and its slot address is launched into the macros and its key into the compare key register.
+* Cycle A. The slot address is in the macros. The eight entry macros return the whole block (1024 bits), which goes straight to the four comparators, and the match vector is registered. The link macro returns the slot's owning list and block address, which are checked against the context's expectation and registered with the slot's next slot, next valid and valid mask from flops, and the link word from entry macro 7. Whether any valid entry matches, and whether the block has a cached successor and is not the tail, are registered as well, so that cycle B starts its decision to move on from registers.
+* Cycle B. The context takes its decision. The arbiter picks one ready context, and its slot address is launched into the macros and its key into the compare key register. A walk that moves on to a cached next block and wins the arbiter in the same cycle is launched with its own key, which the compare array keeps from cycle A, so that its late decision drives only the last stage of the address and key selects.
 
 With two or more walks in flight the arbiter fills every cycle, so the cache compares four entries per cycle.
 
 Step check
 ~~~~~~~~~~
 
-Each context holds the address that it expects in the slot: the list's head address for the first step, and the previous block's next pointer after that. A step on slot ``s`` is a hit when all of the following hold:
+Each context holds the address that it expects in the slot: the list's head address for the first step, and the previous block's next pointer after that. Whether that block is the list's tail is worked out when the expected address is loaded, and kept with it as a flag. A step on slot ``s`` is a hit when all of the following hold:
 
 * ``slot_valid[s]`` is set,
 * the link macro's owning list equals the walk's list,
@@ -151,7 +151,7 @@ The read engine owns 32 read tags, which are the AXI read IDs. Each outstanding 
 
 A walk that misses asks for its expected block. The read engine takes one request a cycle, a walk's own read ahead of read-ahead, and searches the table for the block address, whatever the list. The search result is registered and acted on in the next cycle, together with a compare against the row allocated in the search cycle. If a read is outstanding, the walk waits for it, and no second read of the block is issued. An own read whose block already has a waiting walk stays in the request register until that read has finished. Otherwise a free tag is taken and a read issued. A read is held back while the unlink unit holds a write of the same block's link word, queued or issued. That comparison is made in the cycle after the read is picked as the next request, and its result is registered before the request goes to the host side. A write accepted after the comparison holds the read back as well, and a write accepted in the cycle in which the read goes out marks the read blocking. A read-ahead that is held back is not issued. In the other direction, the unlink unit holds a link-word write back while a read of the same block is issued and not yet returned, and that read is marked blocking, so its data is dropped on return, head reads included. Reads and writes of one block therefore never overlap on the AXI master, and a copy read before a write is never filled.
 
-Read-ahead chases next pointers. When a walk steps onto a block whose next pointer is not zero, whose ``next_valid`` is clear and whose successor has no outstanding read, a read of the successor is issued at depth 1 if a tag is free. When a read-ahead block of depth below 4 is filled and a walk on its list is still running, its own successor is read at the next depth. A walk therefore runs up to four blocks ahead. Read-ahead never takes the last four free tags. A walk's own read that still finds none, because more than four walks miss at once, waits in the request register until a tag is freed.
+Read-ahead chases next pointers. When a walk steps onto a block whose next pointer is not zero, whose ``next_valid`` is clear and whose successor has no outstanding read, a read of the successor is issued at depth 1 if a tag is free. When a read-ahead block of depth below 4 is filled and a walk on its list is still running, its own successor is read at the next depth. The read engine holds one read-ahead request at a time, and a request that finds that register busy is dropped, so a successor can go unread until a walk misses on it. A walk therefore runs up to four blocks ahead. Read-ahead never takes the last four free tags. A walk's own read that still finds none, because more than four walks miss at once, waits in the request register until a tag is freed.
 
 The table's link-allowed flag is cleared whenever the predecessor slot changes (when it is replaced, freed or refreshed, or when its link word is rewritten by an unlink), and for every outstanding read of a list when a set-up or a flush of that list runs or the list is marked failed. A read-ahead request that has not reached the table yet is dropped in the same cases. A blocking read is never linked. A returned block is then
 
@@ -219,7 +219,7 @@ The first rule holds the hit latency at any load while a context is free. A fill
 Compare array
 -------------
 
-Four comparators take the 1024-bit row and the registered key. Each computes the match rule of the interface note for one entry: a 64-bit masked equality, a 32-bit source compare and a 16-bit context compare with their wildcards. The four match bits are registered at the end of cycle A. The first-match select, masked with ``valid_mask``, is in cycle B.
+Four comparators take the 1024-bit row and the registered key. Each computes the match rule of the interface note for one entry: a 64-bit masked equality, a 32-bit source compare and a 16-bit context compare with their wildcards. The four match bits are registered at the end of cycle A, together with one bit that says whether any of them is set in the slot's ``valid_mask``. The first-match select, masked with ``valid_mask``, is in cycle B.
 
 Unlink and completions
 ----------------------
@@ -231,7 +231,7 @@ Writes go to the host side in order, at most 32 outstanding. The unit keeps the 
 * unpins the slot, unless a later outstanding write has the same slot,
 * on an error response, marks the write's list failed (sent to ingress).
 
-On a host reset it marks failed the list of every outstanding write, one per cycle, unpins every slot and empties its table. It answers the read engine's question whether a write of a given block is outstanding, by comparing against all 32 rows. In the other direction, the block of each accepted write is compared with the read engine's issued reads in the cycle after acceptance. A write that finds one is not sent to the host side until those reads have returned, and those reads are marked blocking and dropped. Reads that are not yet issued cannot overtake the write, because the first check holds them.
+On a host reset it marks failed the list of every outstanding write, one per cycle, unpins every slot and empties its table. It answers the read engine's question whether a write of a given block is outstanding, by comparing against all 32 rows. In the other direction, the block of each accepted write is compared with the read engine's issued reads in the cycle after acceptance. A write that finds one is not sent to the host side until those reads have returned, and those reads are marked blocking and dropped. The result of the comparison is registered in the read engine and reaches the write table a cycle later, and a write request loaded in the cycle of the comparison waits for it before it is sent. Reads that are not yet issued cannot overtake the write, because the first check holds them.
 
 Completions go through an eight-entry queue to the ``cpl_`` port, whose output register is the head of the queue. A done completion waits in the queue until every write issued before it, its own included, has been answered. A walk that finds the queue full in cycle B gives up its step and launches it again once a place is free, so that it leaves the slot port to the other walks meanwhile. Link words of writes that have not yet gone to the host side wait in a four-entry store, and the write table keeps only list, slot, pin flag and block address. A record's write is counted in the table from the cycle in which the record is taken, and its row and link word are written from registers in the next cycle. The hazard comparison and the response handling take those registers in that cycle. A response unpins its slot two cycles later, after the search for a later write of the same slot, and a pin always wins over an unpin in the same cycle.
 
@@ -432,7 +432,7 @@ The specification leaves the following open, and the models take these choices.
 Counterexamples
 ~~~~~~~~~~~~~~~
 
-Each counterexample below is a directed test in the hazards run (``test=hazards``). The first fails the bench's check of one read per block address, the second the reference model's completion check, the third the check that every item completes, and the fourth the model's link-word write and completion checks. The first two failed on the RTL before its read engine took these rules and pass now. The fourth has not been seen to fail, so it is not shown to reach its one-cycle window.
+Each counterexample below is a directed test in the hazards run (``test=hazards``). The first fails the bench's check of one read per block address, the second the reference model's completion check, the third the check that every item completes, and the fourth the model's link-word write and completion checks. The first two failed on the RTL before its read engine took these rules and pass now. The fourth is reached on the RTL: the hazards run counts the head launches that found their slot refilled first, 17 of 32 on the frozen RTL, and the workload and hazards runs failed on a copy of the RTL in which a walk's slot is not held from replacement in the cycle of its head launch.
 
 #. Two reads of one block address (message model, specification as written). List A is set up at block 1, and block 2 is appended. An arrival misses on block 1, consumes a receive and starts a read-ahead of block 2. A is flushed, and its done completion returns after the link-word write, so software has both blocks back while the read-ahead is still out. Software sets up list B at block 2. An arrival on B misses on its head, searches the read table for list B and block 2, finds nothing and issues a second read of block 2. This breaks the rule of at most one read for any block address (TME interface, Ordering and outcomes). We search the table by block address alone. The walk on B then waits for the old read, which is dropped by the fix of counterexample 2, and reads the block again.
 
@@ -593,14 +593,14 @@ The chains of a domain are cut from vertical stripes of equal flop count, and ea
      - 1 (``scan_in[15]``)
      - 956
 
-``make scan-shift`` flushes a pattern through every chain of the stitched netlist, and passed on the pass-1 placement.
+``make scan-shift`` flushes a pattern through every chain of the stitched netlist, and passed on the routed netlist of pass-2.
 
 Floorplan
 ---------
 
 The outline is an L: a 2:1 bounding box W by W/2 with its south-east corner, W/3 wide and W/4 tall, removed for the NIC's receive header parser. The die is the bounding box. The notch gets a hard placement blockage and an obstruction on every routing and cut layer, and no rows.
 
-The size follows from 52% starting utilisation, counted as synthesised cell area plus macro area over the L-shaped core. The macros take 18,878 um2 (eleven 256x128 at 1,404.5 um2, eight 64x64 register files at 234.1 um2 and the 64x256 at 1,556.1 um2). The L's area is 5W^2/12, less the 2.16 um core margin along its edges. With 17,566 um2 of synthesised cells at the first synthesis this gives W = 417.9 um, which we round up to 420 um so that W/3 and W/4 fall on whole microns. The die is 420 by 210 um, the notch 140 by 105 um, and the starting utilisation 51.5%.
+The size follows from 52% starting utilisation, counted as synthesised cell area plus macro area over the L-shaped core. The macros take 18,878 um2 (eleven 256x128 at 1,404.5 um2, eight 64x64 register files at 234.1 um2 and the 64x256 at 1,556.1 um2). The L's area is 5W^2/12, less the 2.16 um core margin along its edges. With 17,566 um2 of synthesised cells at the first synthesis this gives W = 417.9 um, which we round up to 420 um so that W/3 and W/4 fall on whole microns. The die is 420 by 210 um, the notch 140 by 105 um, and the starting utilisation 51.5%. The frozen RTL synthesises to 18,400 um2 of cells, which with the macros fills 52.7% of the L's 70,706 um2 core (the bounding box's 85,401 um2 less 14,696 um2 for the notch and its margin). We keep W = 420 um: the next width with whole-micron W/3 and W/4, 432 um, would start at 49.7%. After routing, standard cells, taps and macros cover 61.7% of the L (pass-2, on the RTL before the freeze), fill and decap aside.
 
 .. list-table:: Regions (420 by 210 um die)
    :header-rows: 1
@@ -662,14 +662,18 @@ Clock plan
 
 Each clock enters on the north edge. The ``clk`` trunk runs on M6 and M7 to the middle of the west arm, where most of its 22,000 registers and the slot macros lie, and the ``aclk`` trunk on M6 and M7 down the west band to the AXI registers and the register files' write clocks. Leaf nets use M2 to M5. The macro clock pins hang on the register tree, a little early, to limit hold repair at the macro inputs, which need 50 ps of hold. The targets in each domain are 80 ps of skew and 350 ps of insertion delay.
 
-The RTL has 129 clock gates, with 39 to 520 registers each. Built as single gates, their own subtrees made the gated registers up to 240 ps later than the free ones (pass-1). After global placement each gate is therefore copied once for every cluster of at most 24 of its registers, cut by halving along the longer side, and each copy is placed at its cluster's centre. This gives 958 gates, each a leaf of the register tree, with the enable net of each original gate buffered by the resizer.
+The RTL has 129 clock gates, with 39 to 520 registers each. Built as single gates, their own subtrees made the gated registers up to 240 ps later than the free ones (pass-1). After global placement each gate is therefore copied once for every cluster of at most 24 of its registers, cut by halving along the longer side, so that each copy is a leaf of the register tree. The enable is checked against the copy's own clock edge, so the enable wire to a copy counts in full, about 1.6 ps for every micron once the resizer has buffered it. Each copy is therefore placed on the line from its gate towards its cluster's centre, no farther from the gate than (slack - 40 ps) / 1.6 ps per um, where the slack is the gate's enable slack with placement parasitics before copying. The clock tree covers the rest of the way. A gate with less than 40 ps keeps no copies. On the frozen RTL this gives 966 gates from 130, and 42 gates have their copies held back from the cluster centres.
+
+Our own script builds the tree before the flow's tree builder runs, which is then given only the two root nets. The root buffer stays at the clock pin. Every register sits one cell below a tap: a clock gate (ICGx8DC) or, for free registers, a BUFx12f for each cluster of at most 24 within 60 um, two cells within 3 ps of each other at both corners. Each macro clock pin gets a BUFx12f of its own on the register tree. Taps are capped at 40 fF, and above them a binary H-tree of inverters sized by load runs down to 60 um boxes. A gate whose copies are held near its enable logic drives a BUFx12f at each cluster, so its registers arrive one cell late.
+
+Hold is repaired after the tree in two steps. Every register or macro input within 15 ps of failing first gets one to three HB delay cells of its own, sized from its slack at each corner, unless its setup slack could not absorb them with 30 ps to spare. Most such inputs are scan inputs fed straight from the previous flop of the chain under another tap. The resizer's hold repair then takes the rest.
 
 The trunk is every clock net whose loads are all buffers, inverters, clock gates or muxes of the tree. Its wire lies on M6 and M7, apart from pin access over the cells it joins. Skew and insertion delay are measured at every register and macro clock pin at the slow, typical and fast corners, without the derates. Every pin of the tree must switch within 60 ps at each corner in both modes. At most a quarter of the standard cells, taps, fill and decap aside, may be SLVT. ``make checks`` measures all of these on the final database.
 
 Sizes
 -----
 
-The plan estimated about 19,000 flops and 50,000 placed instances at 16 contexts. The RTL holds about 25,000 flops. The first synthesis (place-2 in the run records) gave 134,843 cells and 163,223 instances after placement, and the restructured RTL (place-4) gives 138,959 cells, 25,014 flops and 165,281 instances after placement. The flop counts below are from synthesis of each unit alone.
+The plan estimated about 19,000 flops and 50,000 placed instances at 16 contexts. The RTL holds about 25,000 flops. The first synthesis (place-2 in the run records) gave 134,843 cells and 163,223 instances after placement, and the restructured RTL (place-4) gives 138,959 cells, 25,014 flops and 165,281 instances after placement. The frozen RTL synthesises to 139,868 cells and 25,348 flops (7,199 of them in the walk contexts, 4,388 in the segment cache, 4,385 in the read engine, 4,126 in the unlink unit, 2,541 in ingress, 2,471 on the host side and 229 in the compare array). The flop counts below are from synthesis of each unit alone.
 
 .. list-table:: Flops at 16 contexts
    :header-rows: 1
