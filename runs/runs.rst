@@ -79,15 +79,25 @@ One row for each run that decided something. Timing is at the slow corner with t
      - not counted
 
    * - `pass-2`_ (place-5 RTL, scan pins over chain ends, clock gates copied, whole flow)
-     - detailed route, 165 violations after iteration 3, stopped
-     - -480.5 placed, -642 after the tree, -659.7 after global route
-     - -11.2 placed, -124 after global route
-     - +205.8 placed
-     - -169.1 ps after global route, not repaired
+     - GDS, whole sign-off run
+     - -480.5 placed, -659.7 after global route, -651.1 routed
+     - -11.2 placed, -100.9 routed
+     - +205.8 placed, +174.7 routed
+     - -138.7 ps routed, not repaired
      - 0
-     - 165, not finished
-     - not counted
+     - 0 after iteration 7
+     - 24,435 routed
      - 168,800 placed
+   * - `pass-3`_ (frozen RTL, held gate copies, own clock tree, hold delay cells)
+     - global route
+     - -139.0 placed, -260.8 after the tree
+     - -3.61 placed, -50.1 after the tree
+     - +272.2 placed
+     - -26.3 ps after repair (fast corner)
+     - see record
+     - not run
+     - not counted
+     - 192,161 after the tree
 
 .. _place-1: first_placement.rst#place-1
 .. _place-2: first_placement.rst#place-2
@@ -96,6 +106,7 @@ One row for each run that decided something. Timing is at the slow corner with t
 .. _pass-1: first_pass.rst#pass-1
 .. _place-5: first_pass.rst#place-5
 .. _pass-2: second_pass.rst
+.. _pass-3: third_pass.rst
 
 Function and crossing runs
 --------------------------
@@ -118,3 +129,16 @@ Function and crossing runs
    * - mutants-2
      - ``signoff run --only lock,design,bench,mutants`` on the restructured RTL and the bench with the counterexample tests, 4 cores, 71 minutes
      - 22 of 30 caught (at least 26), 16 of 20 in control logic (at least 14)
+   * - mutants-3
+     - ``signoff run --only lock,design,bench,mutants`` on the frozen RTL and the bench with functions as class methods, 4 cores, 19 minutes
+     - 29 of 30 caught (at least 26), 16 of 20 in control logic (at least 14)
+   * - cov-2
+     - ``signoff run --only lock,design,bench,coverage`` on the frozen RTL and the same bench, 3 cores, 10 minutes
+     - lines 99.1% (1,280 of 1,291), branches 98.7% (603 of 611)
+
+Survivors of mutants-3, and why no test catches them yet:
+
+- 8 (clock of the read-ahead register's gate inverted): the register loads half a cycle early, and a read-ahead that meets a busy register is dropped. At the ports this only loses a read-ahead, which the specification allows, so it shows as performance alone. No test yet forces the one-cycle coincidence that would make it visible.
+- 92 and 99 (the unfill path disabled): the bench never reaches a link-word write accepted in the cycle before the same block's fill. Only an append can make that write during such a fill. The stale copy then has next pointer zero, and the next walk refreshes it as it would have missed on a freed slot, with the same read and outcome. With either fault put in by hand, all 12 runs pass with unchanged figures. This is a gap in the bench, not shown to be an equivalent.
+- 93 (a list-state write after every consume): performance only. Put in by hand, the single-list rate goes from 6.25 to 7.0 cycles per arrival and the workload from 2.049 to 2.097. The specification's one write every six or seven cycles allows 7.0, so no stated bound separates them.
+- 96 (slot-macro chip enable stuck on): an equivalent. The extra reads fall in cycles with no launch, and their data is never used.
