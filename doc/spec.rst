@@ -662,7 +662,7 @@ Clock plan
 
 Each clock enters on the north edge. The ``clk`` trunk runs on M6 and M7 to the middle of the west arm, where most of its 22,000 registers and the slot macros lie, and the ``aclk`` trunk on M6 and M7 down the west band to the AXI registers and the register files' write clocks. Leaf nets use M2 to M5. The macro clock pins hang on the register tree, a little early, to limit hold repair at the macro inputs, which need 50 ps of hold. The targets in each domain are 80 ps of skew and 350 ps of insertion delay.
 
-The RTL has 129 clock gates, with 39 to 520 registers each. Built as single gates, their own subtrees made the gated registers up to 240 ps later than the free ones (pass-1). After global placement each gate is therefore copied once for every cluster of at most 24 of its registers, cut by halving along the longer side, so that each copy is a leaf of the register tree. The enable is checked against the copy's own clock edge, so the enable wire to a copy counts in full, about 1.6 ps for every micron once the resizer has buffered it. Each copy is therefore placed on the line from its gate towards its cluster's centre, no farther from the gate than (slack - 40 ps) / 1.6 ps per um, where the slack is the gate's enable slack with placement parasitics before copying. The clock tree covers the rest of the way. A gate with less than 40 ps keeps no copies. On the frozen RTL this gives 966 gates from 130, and 42 gates have their copies held back from the cluster centres.
+The RTL has 129 clock gates, with 39 to 520 registers each. Built as single gates, their own subtrees made the gated registers up to 240 ps later than the free ones (pass-1). After global placement each gate is therefore copied once for every cluster of at most 24 of its registers, cut by halving along the longer side, so that each copy is a leaf of the register tree. The enable is checked against the copy's own clock edge, so the enable wire to a copy counts in full, about 1.6 ps for every micron once the resizer has buffered it. Each copy is therefore placed on the line from its gate towards its cluster's centre, no farther from the gate than (slack - 40 ps) / 1.6 ps per um, where the slack is the gate's enable slack with placement parasitics before copying. The clock tree covers the rest of the way. A gate with less than 40 ps keeps no copies. On the frozen RTL this gives 976 gates from 130, and 56 gates have their copies held back from the cluster centres (pass-3).
 
 Our own script builds the tree before the flow's tree builder runs, which is then given only the two root nets. The root buffer stays at the clock pin. Every register sits one cell below a tap: a clock gate (ICGx8DC) or, for free registers, a BUFx12f for each cluster of at most 24 within 60 um, two cells within 3 ps of each other at both corners. Each macro clock pin gets a BUFx12f of its own on the register tree. Taps are capped at 40 fF, and above them a binary H-tree of inverters sized by load runs down to 60 um boxes. A gate whose copies are held near its enable logic drives a BUFx12f at each cluster, so its registers arrive one cell late.
 
