@@ -90,11 +90,11 @@ One row for each run that decided something. Timing is at the slow corner with t
      - 168,800 placed
    * - `pass-3`_ (frozen RTL, held gate copies, own clock tree, hold delay cells)
      - global route
-     - -139.0 placed, -260.8 after the tree
-     - -3.61 placed, -50.1 after the tree
+     - -139.0 placed, -260.8 after the tree, -307.2 after global route
+     - -3.61 placed, -50.1 after the tree, -119.7 after global route
      - +272.2 placed
-     - -26.3 ps after repair (fast corner)
-     - see record
+     - -26.3 ps after repair (fast corner), -167.6 ps after global route
+     - 0
      - not run
      - not counted
      - 192,161 after the tree

@@ -194,6 +194,12 @@ A whole ``signoff run signoff/tme.toml -j 8`` ran on the routed pass-2 database,
    PASS  rtl          6 of 6 items passed, 8098 s
    OPEN  mutants      1 of 2 items passed, 8138 s
            fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent)
+   PASS  exceptions   3 of 3 items passed, 9703 s
+   PASS  constrained  19 of 19 items passed, 9704 s
+   FAIL  clocks       13 of 16 items passed, 9705 s
+           fail port_skew/func/SS/clk: 0.068926 ns (at most 0.05555), u_unlink.cpl_data[126]$_DFF_P_/CLK at 0.3448, mean 0.4137; 9 of 431 port registers over
+           fail slew/func/TT: 114.47 ps (at most 60), u_walk.g_ctx[8].prev_slot[4]$_DFF_P_/CLK; 186 of 25014 pins over
+   PASS  sdc          23 of 23 items passed, 9707 s
 
 The structure check's misses are the link word's reserved bits 6:4, which are constant in each of the eight write-data lanes, and the write response ID, which the block never reads because every write uses ID 0. Both are now listed with their reasons in ``signoff/tme.toml``. The electrical misses are the ``scan_mode`` net, which no stage buffers, and nine scan inputs that the stitcher joins straight to a flop. The static drop at the workload's power misses its 2% by a factor of three, worst at the reorder register files by the west edge. We have not yet read the drop map for its cause. The mutant figure is that of the pass's bench and RTL; the frozen RTL with the restructured bench catches 29 of 30 (mutants-3).
 

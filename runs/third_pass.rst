@@ -64,3 +64,41 @@ Our own script built both trees (1,474 leaf drivers on clk, 932 of them gates, 2
 
 The late tail is the registers of the gates whose copies are held near their enables: each such gate drives a buffer at its cluster, so 6,665 registers sit one cell deeper (325 to 450 ps without the derates) than the bulk (300 to 350 ps). Balancing them, by tapping those gates a level higher, is the next step. The worst setup path is again a gate-copy enable, ``u_walk.u_write_icg.u_cell_clone_4`` at -260.8 ps, which now also pays the tree's skew. After hold repair the worst endpoints are scan inputs at -26.3 ps (clk) and -14.2 ps (aclk) at the fast corner.
 
+Global route
+------------
+
+::
+
+   [INFO GRT-0096] Final congestion report:
+   M2              911242        479639           52.64%             0 /  0 /  0
+   M3             1732950        938584           54.16%             0 /  0 /  0
+   M6             1548284        533009           34.43%             0 /  0 /  0
+   Total          8823994       3241621           36.74%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 2244969 um
+   [INFO GRT-0303] Global routing runtime = 00:36:40
+
+Global routing needed 30 extra iterations (pass-2 needed 4) and ended without overflow, with 19% more wire than pass-2 (1,884,372 um) for the 26,000 delay cells and the tree. With the global routes' parasitics the clock tree reads far worse than at the tree stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - after the tree
+     - after global route
+   * - clk latency, skew (slow, with the derates)
+     - 242 to 496 ps, 254 ps
+     - 294 to 720 ps, 426 ps
+   * - clk latency, skew (fast)
+     - 161 to 335 ps, 174 ps
+     - 206 to 540 ps, 333 ps
+   * - aclk latency, skew (slow)
+     - 138 to 243 ps, 105 ps
+     - 147 to 257 ps, 110 ps
+   * - setup WNS
+     - -260.8 ps
+     - -307.2 ps (the same gate-copy enable)
+   * - hold WNS
+     - -26.3 ps
+     - -167.6 ps at ``u_ingress.cf_rec_wr_list[2]`` (SI, fast corner), the latest clock pin
+
+The latest clock pin is a register of the deeper level behind a held-back gate copy (``cf_rec_wr_list`` arrived at 400 to 450 ps without the derates after the tree). The tree was sized with placement estimates of its wires, and with the global routes' parasitics the latest pins moved most. We have not yet read the cause, nor how the arrivals spread between the two extremes. The pass stops here: its tree must be sized against routed wire before detailed routing is worth its two hours.
