@@ -161,7 +161,7 @@ The worst setup path is the enable of a copied clock gate, as at placement, and 
 Sign-off
 --------
 
-A whole ``signoff run signoff/tme.toml -j 8`` ran on the routed pass-2 database, the GDS and the pass-2 synthesis, with the RTL and bench of that pass. The tool's lines for the checks that had ended when this record was written:
+A whole ``signoff run signoff/tme.toml -j 8`` ran on the routed pass-2 database, the GDS and the pass-2 synthesis, with the RTL and bench of that pass. It took 3 hours. The tool's lines:
 
 ::
 
@@ -200,8 +200,17 @@ A whole ``signoff run signoff/tme.toml -j 8`` ran on the routed pass-2 database,
            fail port_skew/func/SS/clk: 0.068926 ns (at most 0.05555), u_unlink.cpl_data[126]$_DFF_P_/CLK at 0.3448, mean 0.4137; 9 of 431 port registers over
            fail slew/func/TT: 114.47 ps (at most 60), u_walk.g_ctx[8].prev_slot[4]$_DFF_P_/CLK; 186 of 25014 pins over
    PASS  sdc          23 of 23 items passed, 9707 s
+   PASS  routing      6 of 6 items passed, 10782 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail bench_cycles_per_arrival: 2.049 (at most 2)
+   N/A   faults       no [[fault]] is listed for this run
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for tme: run once with --record, and commit it
+   figures: ... synth_cells=1.3907e+05 die_area_um2=88200 core_area_um2=85401 cell_area_um2=24435 wire_length_um=1.5724e+06 power_mw=167.36 period_ns=1.111 setup_slack_ns=-0.63849 hold_slack_ns=-0.14409 ...
+   SIGNOFF FAIL tme (not signed off): 21 passed; failed: structure, ir, clocks, electrical, record; open: mutants, slack, goals; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The structure check's misses are the link word's reserved bits 6:4, which are constant in each of the eight write-data lanes, and the write response ID, which the block never reads because every write uses ID 0. Both are now listed with their reasons in ``signoff/tme.toml``. The electrical misses are the ``scan_mode`` net, which no stage buffers, and nine scan inputs that the stitcher joins straight to a flop. The static drop at the workload's power misses its 2% by a factor of three, worst at the reorder register files by the west edge. We have not yet read the drop map for its cause. The mutant figure is that of the pass's bench and RTL; the frozen RTL with the restructured bench catches 29 of 30 (mutants-3).
+The structure check's misses are the link word's reserved bits 6:4, which are constant in each of the eight write-data lanes, and the write response ID, which the block never reads because every write uses ID 0. Both are now listed with their reasons in ``signoff/tme.toml``. The electrical misses are the ``scan_mode`` net, which no stage buffers, and nine scan inputs that the stitcher joins straight to a flop. The static drop at the workload's power misses its 2% by a factor of three, worst at the reorder register files by the west edge. We have not yet read the drop map for its cause. The mutant figure is that of the pass's bench and RTL; the frozen RTL with the restructured bench catches 29 of 30 (mutants-3). The record check fails because the project has no recorded figures yet: we record them with ``--record`` once a whole run is worth holding to. The power at the workload is 167.4 mW, which the static drop above was computed with.
 
 The worst path of each mode and corner, from the slack check (shift-mode setup passes at every corner):
 
@@ -248,4 +257,4 @@ What the pass leaves
 - The core clock's tree misses skew and insertion, with the macro clock pins and about 270 early gated registers at the extremes after the tree, and the leaf buffers' inputs miss the clock slew limit after routing. Pass-3 builds its own tree.
 - Hold, with over 5,000 failing endpoints at each corner, most of them scan inputs, needs delay cells at the failing inputs ahead of the stock repair. Pass-3 does that after its tree.
 - The ``scan_mode`` net and the scan inputs need buffers of their own.
-- Detailed routing converges in about two hours on 8 threads, and the whole run to GDS fits in one session if started early. The whole sign-off run took over 100 minutes.
+- Detailed routing converges in about two hours on 8 threads, and the whole run to GDS fits in one session if started early. The whole sign-off run took 3 hours on 8 threads.
