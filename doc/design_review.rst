@@ -85,8 +85,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R2
      - Walk 1 reads C as read-ahead (tag 3) and ends. Walk 2 needs C and reads it again (tag 7), which returns first, is linked and loses an entry. Tag 3 then returns with the old mask and replaces the newer copy.
      - high
-     - At most one outstanding read per block. A walk that needs a block being read waits until that read is linked or dropped, then looks in the cache again.
-     - ``test=hazards``, and the bench's AXI assertion of one read per block address.
+     - At most one outstanding read per block. A walk that needs a block being read waits until that read is linked or dropped, and after a drop asks for the block again. A read-ahead is also dropped when its block is linked behind its predecessor before the request is searched, because that read has then left the table and the block would be read again while cached.
+     - ``test=hazards``, and the bench's AXI assertion of one read per block address. The refill test of ``test=hazards`` returns the first read around the match that asks for the read-ahead.
    * - R3
      - A core reset clears list state and valid masks, but the link macro still names list L and block H in slot 0. Software sets L up again at H, and the first walk trusts slot 0 with its cleared mask and misses a posted receive.
      - high

@@ -153,19 +153,21 @@ A walk that misses asks for its expected block. The read engine takes one reques
 
 Read-ahead chases next pointers. When a walk steps onto a block whose next pointer is not zero, whose ``next_valid`` is clear and whose successor has no outstanding read, a read of the successor is issued at depth 1 if a tag is free. When a read-ahead block of depth below 4 is filled and a walk on its list is still running, its own successor is read at the next depth. The read engine holds one read-ahead request at a time, and a request that finds that register busy is dropped, so a successor can go unread until a walk misses on it. A walk therefore runs up to four blocks ahead. Read-ahead never takes the last four free tags. A walk's own read that still finds none, because more than four walks miss at once, waits in the request register until a tag is freed.
 
-The table's link-allowed flag is cleared whenever the predecessor slot changes (when it is replaced, freed or refreshed, or when its link word is rewritten by an unlink), and for every outstanding read of a list when a set-up or a flush of that list runs or the list is marked failed. A read-ahead request that has not reached the table yet is dropped in the same cases. A blocking read is never linked. A returned block is then
+The table's link-allowed flag is cleared whenever the predecessor slot changes (when it is replaced, freed or refreshed, or when its link word is rewritten by an unlink), and for every outstanding read of a list when a set-up or a flush of that list runs or the list is marked failed. A read-ahead request that has not reached the table yet is dropped in the same cases, and also when a fill links a block behind its predecessor slot. A blocking read is never linked. A returned block is then
 
 * linked, when its link-allowed flag is set: it is filled into a slot, and for a read with a predecessor ``next_slot`` and ``next_valid`` of that slot are set,
 * dropped otherwise, head reads included. Its tag is freed with no fill.
 
-Either way a waiting context is woken. After a link it steps onto the new slot. After a drop it looks in the cache again, which misses and issues a new read. A late read-ahead block is never handed to a context directly, so it cannot reach a walk of another list, and a copy read before an unlink cannot replace a newer cached copy.
+Either way a waiting context is woken. After a link it steps onto the new slot. After a drop it asks the read engine for the block again. A late read-ahead block is never handed to a context directly, so it cannot reach a walk of another list.
+
+A walk decides on a read-ahead from ``next_valid`` of its slot as read in cycle A, and the request reaches the table one cycle after cycle B at the earliest. A fill linked behind the slot in cycle A is passed to the decision, and one in cycle B is dropped by the fill guard (Fill). A read of the block that is linked later has left the table by the time of the search, so without a further rule the block is read a second time while it is cached, which returned a receive handle twice (see Counterexamples). The request register therefore drops a read-ahead when a block is linked behind its predecessor, and a read-ahead whose block is linked in its search cycle gets its link-allowed flag clear and no tag. In the decision cycle the row is still in the table, so no check is needed there. A walk's own read keeps its flag in the same case, because the walk waits for it and steps onto the newer copy, so it costs one read. A read-ahead therefore never reads a block that is cached behind its predecessor.
 
 A read that returns an error response is dropped, and a waiting context ends with error code 2. While the host side is in reset, no read is issued, every outstanding read is forgotten and waiting contexts end with error code 3.
 
 Fill
 ~~~~
 
-A block arrives in the reorder buffer as two beats in rows {tag, beat}. When its tag crosses to ``clk``, it is registered, and the read engine then reads both rows (two cycles) into a 1024-bit staging register. The cache writes the block into the victim slot: the eight entry macros take the block, and the link macro takes the owning list and block address. A fill takes one slot-port cycle, and a tag is freed only after both rows are read. A granted fill always writes the macros. A dropped block leaves the victim slot free. A block whose link-word write was accepted in the cycle before its fill has not been marked blocking yet, so it is linked and its slot freed again in the next cycle, before any walk can step onto it.
+A block arrives in the reorder buffer as two beats in rows {tag, beat}. When its tag crosses to ``clk``, it is registered, and the read engine then reads both rows (two cycles) into a 1024-bit staging register. The cache writes the block into the victim slot: the eight entry macros take the block, and the link macro takes the owning list and block address. A fill takes one slot-port cycle, and a tag is freed only after both rows are read. A granted fill always writes the macros. A dropped block leaves the victim slot free. A block whose link-word write was accepted in the cycle before its fill has not been marked blocking yet, so it is linked and its slot freed again in the next cycle, before any walk can step onto it. A fill whose predecessor is the slot of the walk in cycle B, or that walk's previous slot, is dropped, because the decision may free or relink that slot. With the read-ahead rule of the read engine, no walk writes a block's link word while a read of that block is out, so the unfill is left for an append's write of the old tail's link word while a read-ahead of the tail is out. A copy linked there would also be read again by the next walk for its zero next pointer.
 
 Segment cache
 -------------
@@ -337,7 +339,7 @@ Pipeline model
 
 ``tme_walk_pipe.m`` advances one clock cycle per rule, with the arrival, the host event and ``cpl_ready`` chosen freely each cycle. It holds the input, decode, list-state read and register stages of ingress, the busy bits, the park queues and the restart of parked items ahead of new arrivals, the list-state bank with reads ahead of writes, the two-cycle step with the values registered in cycle A, the slot-port arbiter in its stated priority with round robin over continuing steps, the victim register loaded one cycle ahead, ``slot_valid``, ``valid_mask``, ``next_slot``, ``next_valid`` and ``pinned``, the outstanding-read table, the queue of entry macro 7 writes and the unlink unit. Both lists share one list-state bank.
 
-It starts from fixed lists (list 0 is block 1 then block 2, list 1 is block 3) and a cold cache, and takes arrivals only, so appends, flushes, the stale-zero refresh and block reuse are left to the message model. The victim is the lowest candidate, and referenced bits are not modelled. A returned block is staged in one cycle instead of two row reads. Errors, resets and the input skid buffer are left out.
+It starts from fixed lists (list 0 is block 1 then block 2, list 1 is block 3) and a cold cache, and takes arrivals only, so appends, flushes, the stale-zero refresh and block reuse are left to the message model. The victim is the lowest candidate, and referenced bits are not modelled. A returned block is staged in one cycle instead of two row reads. A read-ahead searches the read table in the walk's cycle B, with no request register or search stage between, so a read of the block that is linked between the walk's cycle A and the search, which caused the refill case below, cannot arise. Errors, resets and the input skid buffer are left out.
 
 Sizes and results
 ~~~~~~~~~~~~~~~~~
@@ -442,7 +444,9 @@ Each counterexample below is a directed test in the hazards run (``test=hazards`
 
 #. A fill replaces a slot under a walk (pipeline model, specification as written). In cycle N the arbiter launches list 1's new walk onto its head slot 1, which is valid, unpinned and held by no walk at the start of the cycle. The victim register is loaded in the same cycle from that state and names slot 1. In cycle N+1 the walk is in cycle A on slot 1, and a returned read-ahead block of list 0 is staged. No head launch or entry macro 7 write competes, so the fill is granted and writes slot 1. In cycle B the walk decides on list 1's old block and clears a bit of ``valid_mask[1]``, which now belongs to list 0's block. The RTL closes this without a second check: the victim register is loaded from the holds of the same cycle, and a walk launched in a cycle already holds its slot in that cycle's search (Segment cache). A check in the grant cycle put the pin and hold compares on the macro enables (919 ps at synthesis). The test launches a new walk onto a cached head slot that is the only candidate, with a read-ahead return timed to stage in the same cycle.
 
-Two more results need no change. Clearing link-allowed when a predecessor's link word is rewritten by an unlink never changed a state at these sizes, because the model never reached an outstanding read whose predecessor was the rewritten slot. We keep the rule, since a larger cache may reach one. A fill that links a block behind a slot in the same cycle as a walk's cycle A on that slot is not seen by the registered ``next_valid``, so the walk reads the block a second time and the cache holds two copies, of which only the newer one is reachable. That costs a read and does no harm.
+Two more results need no change. Clearing link-allowed when a predecessor's link word is rewritten by an unlink never changed a state at these sizes, because the model never reached an outstanding read whose predecessor was the rewritten slot. We keep the rule, since a larger cache may reach one. In the models, a fill that links a block behind a slot in the same cycle as a walk's cycle A on that slot is not seen by the registered ``next_valid``, so the walk reads the block a second time and the cache holds two copies, of which only the newer one is reachable. The RTL passes such a fill straight to the values registered for cycle B (``a_relinked`` in ``tme_cache``).
+
+The refill test of the hazards run found a duplicate receive handle that neither model could reach. List L is H then X, with H in slot p and a read of X outstanding from the walk before. A walk matches in H, finds ``next_valid[p]`` clear in cycle A and asks for a read-ahead of X. The read of X is linked behind p in the cycle in which the read-ahead searches the table, and its row is gone in the decision, so X is read a second time. The next walk consumes in the first copy of X. The second copy is filled in that walk's cycle A, which neither the fill guard (cycle B) nor the unfill (the cycle after the write is taken) covers, and is linked with the consumed receive still valid, so the arrival after it matches that receive again. The read engine now drops such a read-ahead (Read engine). The test steps the first read's return over the walk's decision, with an arrival on another list that makes the read-ahead wait a cycle in its register, so that the link falls both in the wait and in the search. Any second read is then held while the next walk asks for X. Before the rule, that walk took its receive from the first copy while the read was held, and now it waits for the read.
 
 Memories
 --------

@@ -105,6 +105,8 @@ module tme_readeng #(
   logic [2:0] chase_depth;
   logic       chase_load;
   logic       forward_load;
+  logic       chase_linked;   // a block is linked behind the predecessor
+  logic       forward_linked;
   logic       forward_clk;
   logic       chase_clk;
 
@@ -223,7 +225,12 @@ module tme_readeng #(
   endfunction
 
   // READ-AHEAD REQUESTS
-  // A waiting read-ahead is dropped when its predecessor or its list changes.
+  // A waiting read-ahead is dropped when its predecessor or its list changes, and when a
+  // block is linked behind its predecessor. That block is the one it would read, and its row
+  // leaves the table with the fill, so the search would not find it.
+  assign forward_linked = fill_written & fill_pred_valid & (fill_pred_slot == forward_pred_slot);
+  assign chase_linked = fill_written & fill_pred_valid & (fill_pred_slot == chase_pred_slot);
+
   always_ff @(posedge clk) begin
     if (core_rst || host_in_reset) begin
       forward_valid <= 1'b0;
@@ -231,12 +238,14 @@ module tme_readeng #(
     end else begin
       if (forward_load) begin
         forward_valid <= 1'b1;
-      end else if (take_forward || slot_changed(forward_pred_slot) || list_cleared(forward_list)) begin
+      end else if (take_forward || forward_linked || slot_changed(forward_pred_slot)
+                   || list_cleared(forward_list)) begin
         forward_valid <= 1'b0;
       end
       if (chase_load) begin
         chase_valid <= 1'b1;
-      end else if (take_chase || slot_changed(chase_pred_slot) || list_cleared(chase_list)) begin
+      end else if (take_chase || chase_linked || slot_changed(chase_pred_slot)
+                   || list_cleared(chase_list)) begin
         chase_valid <= 1'b0;
       end
     end
@@ -345,12 +354,16 @@ module tme_readeng #(
   end
 
   // The search result and the link-allowed flag follow the table while a request waits.
+  // A read-ahead whose block is linked in the search cycle has found the row, which is gone
+  // in the decision, so the link clears its flag. A walk's own read keeps the flag, because
+  // the walk waits for it and then steps onto the newer copy.
   always_ff @(posedge clk) begin
     if (decide_load) begin
       decide_found <= search_found;
       decide_same <= allocate & search_same;
       decide_fresh_row <= free_row;
-      decide_allowed <= !(search_pred_valid & slot_changed(search_pred_slot)) & !list_cleared(search_list);
+      decide_allowed <= !(search_pred_valid & slot_changed(search_pred_slot)) & !list_cleared(search_list)
+                      & !(pick_chase & chase_linked) & !(pick_forward & forward_linked);
     end else begin
       decide_allowed <= allowed_now;
     end

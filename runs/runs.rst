@@ -150,10 +150,16 @@ Function and crossing runs
    * - refill-1
      - ``signoff run --only lock,design,bench,mutants,coverage`` on the frozen RTL with the refill test at the end of the hazards run, 8 cores
      - the hazards run fails (an arrival is given a handle already returned), so the bench is open and the mutant and coverage checks cannot run
+   * - mutants-4
+     - ``signoff run --only lock,design,bench,mutants`` on the RTL with the read-ahead drop on a link behind its predecessor, and the refill test that holds the second read, 4 cores, 18 minutes
+     - bench passed, 16 of 16 runs; 29 of 30 caught (at least 26), 16 of 20 in control logic (at least 14)
+   * - cov-3
+     - ``signoff run --only lock,design,bench,coverage`` on the same RTL and bench, 4 cores, 10 minutes
+     - lines 99.1% (1,283 of 1,294), branches 98.7% (603 of 611)
 
-Survivors of mutants-3, and what the bench does about them:
+Survivors of mutants-3 and mutants-4 (the same five), and what the bench does about them:
 
 - 8 (clock of the read-ahead register's gate inverted): the register loads half a cycle early, and a read-ahead that meets a busy register is dropped. At the ports this only loses a read-ahead, which the specification allows, so it shows as performance alone. No test yet forces the one-cycle coincidence that would make it visible.
-- 92 and 99 (the unfill path disabled): the refill test at the end of the hazards run now reaches this case. A block is read a second time while a walk consumes in its cached copy, and the second fill is timed to fall in the cycle after the consume's write is taken. With the consume sent without a gap, the test passed on the frozen RTL and failed on copies of it with either fault put in by hand, where the consumed receive was matched again. With a gap of two cycles it fails on the frozen RTL itself (refill-1). An append in that window, which the earlier analysis looked at, leaves a stale copy that is no longer the tail, and the next walk refreshes it with the same read and outcome, with or without the unfill.
+- 92 and 99 (the unfill path disabled): the refill test at the end of the hazards run reached this case on the frozen RTL, where a block read a second time was filled in the cycle after a consume's write was taken. With a gap of two cycles that test failed on the frozen RTL itself (refill-1): a read-ahead that missed its first copy's fill read the block again, and the second copy was linked with the consumed receive still in it. The read engine now drops a read-ahead when a block is linked behind its predecessor, so a second copy can only come from an append to a tail whose read-ahead is still out. In that case the unfill fired in 2 of 40 attempts of a scratch bench, and a copy of the RTL with the unfill stuck off gave the same reads and outcome, because the stale copy differs only in its zero next pointer, which the next walk refreshes in the same cycle. No test at the ports separates them while software keeps to the interface rules. This is reasoning from that bench, not a proof.
 - 93 (a list-state write after every consume): performance only. Put in by hand, the single-list rate goes from 6.25 to 7.0 cycles per arrival and the workload from 2.049 to 2.097. The specification's one write every six or seven cycles allows 7.0, so no stated bound separates them.
 - 96 (slot-macro chip enable stuck on): an equivalent. The extra reads fall in cycles with no launch, and their data is never used.

@@ -721,6 +721,18 @@ module tme_tb;
     bench::drain_messages();
   end
 
+  // Clk cycle of each read's return by ID. It is taken two aclk edges after the last beat, where the tag enters
+  // the crossing, so that it does not depend on the phase between the clocks.
+  longint return_cycle [32];
+  int     return_tags [2] = '{-1, -1};
+
+  always @(posedge aclk) begin
+    if (return_tags[1] >= 0) return_cycle[return_tags[1]] = clk_cycle;
+    return_tags[1] = return_tags[0];
+    return_tags[0] = -1;
+    if (aresetn && slave_drive.rvalid && slave_drive.rlast && m_axi_rready) return_tags[0] = int'(slave_drive.rid);
+  end
+
   always @(negedge aresetn) begin
     if (started) begin
       if (trace) $display("%0.3f host reset", $realtime);
@@ -1647,19 +1659,25 @@ module tme_tb;
     bench::memory_defaults();
   endtask
 
-  // A block cached in one slot is read a second time, and a walk consumes in the cached copy while that read
-  // is out. A match in the head block starts a read-ahead of the next block, and the first read of that block
-  // is released so that it is filled just after the match, when the read-ahead no longer finds it in the read
-  // table. The second read is then released with the clock phase stepped each time, so that its fill falls in
-  // the cycle after the consume's write is taken, before the write has marked the read blocking. That copy
-  // must be freed again: linked, it would still hold the consumed receive for the next arrival. Freed, the
-  // next arrival reads the block a third time, which shows that the case was reached. The consume is sent with
-  // a gap of zero to two cycles, because with a gap of two the second copy is filled in the consume's cycle A,
-  // which neither the fill guard nor the unfill covers, and the consumed receive is matched again.
+  // A match in the head block starts a read-ahead of the next block, whose first read, started by the walk
+  // before, is released so that its fill falls around that match. A fill in the match's cycle B is dropped by
+  // the fill guard, and the read-ahead reads the block a second time. A fill after that is linked, and the
+  // read-ahead must not read the block again, or the block is cached while a second copy is on its way, and a
+  // copy filled as a walk consumes in the first one brings the consumed receive back. An arrival on another
+  // list, taken two cycles after the match, asks for its head block in the cycle after the match's cycle B, so
+  // the read-ahead waits a cycle in its register: a fill one cycle after the guard's falls while it waits, and
+  // a fill two cycles after falls in its search.
+  // The next block holds one receive, so that the walk that takes it writes only the head block's link word.
+  // While a second read is held, that walk must wait for it, and its completion must not come. The fill's
+  // cycle is told from the clk cycle of the read's return, counted from the match's acceptance, and the run
+  // must see a second read at some count and both counts above it.
   task automatic refill_under_write();
     int first_gap;
     int second_reads;
-    int reads_again;
+    bit dropped_at [int];
+    bit seen_at [int];
+    bit reached;
+    string counts;
     core_reset(4, 0);
     bench::memory_defaults();
     memory.in_order = 1;
@@ -1669,57 +1687,83 @@ module tme_tb;
     memory.write_latency_max = 4;
     first_gap = -1;
     second_reads = 0;
-    reads_again = 0;
     for (int attempt = 0; attempt < 32; attempt++) begin
       int list;
       int gap;
-      int reads_before;
-      block_t head, next;
+      int tag;
+      int count;
+      longint returned;
+      block_t head, next, other;
       key_t head_keys [4];
       key_t next_key;
+      key_t other_key;
       list = attempt;
       head = bench::write_block(list, 4'hf, STYLE_UNIQUE);
       foreach (head_keys[k]) head_keys[k] = made_keys[k];
-      next = bench::write_block(list, 4'hf, STYLE_UNIQUE);
+      next = bench::write_block(list, 4'b0001, STYLE_UNIQUE);
       next_key = made_keys[0];
-      reads_before = memory.times_read(next);
+      other = bench::write_block(list + 32, 4'hf, STYLE_UNIQUE);
+      other_key = made_keys[0];
       memory.read_latency_of[next] = 1000000;
       bench::send_setup(list, head, 4'hf);
-      bench::send_append(list, next, 4'hf);
+      bench::send_append(list, next, 4'b0001);
+      bench::send_setup(list + 32, other, 4'hf);
       bench::send_key(list, head_keys[0], 0, STATUS_MATCH, 0);
       wait_read_issued(next);
       wait_list_done(list);
 
-      // First read filled just after the next match
+      // First read filled around the next match
       if (first_gap < 0) gap = attempt % 16;
       else gap = first_gap + attempt % 3 - 1;
       if (gap < 0) gap = 0;
+      tag = memory.read_tag(next);
       @(posedge aclk);
       memory.release_read(next, 1);
       bench::send_key(list, head_keys[1], gap, STATUS_MATCH, 1);
+      bench::send_key(list + 32, other_key, 0, STATUS_MATCH, 0);
+      while (memory.read_pending(next)) @(posedge aclk);
+      repeat (3) @(posedge aclk);
+      returned = return_cycle[tag];
       wait_list_done(list);
+      wait_list_done(list + 32);
+      count = int'(returned - last_accept_cycle[list]);
+      seen_at[count] = 1;
       cycles(30);
 
-      // Second read filled around the consume's write
+      // A second read is held while the next arrival asks for the block.
       if (memory.read_pending(next)) begin
         if (first_gap < 0) first_gap = gap;
-        cycles(second_reads % 9);
-        @(posedge aclk);
+        dropped_at[count] = 1;
+        second_reads++;
+        bench::send_key(list, next_key, 0, STATUS_MATCH, 0);
+        wait_sent();
+        cycles(200);
+        if (model.outstanding(list) == 0)
+          bench::fail($sformatf("list %0d: a walk took a receive of block %h while a second read of it was held",
+                                list, next));
         memory.release_read(next, 1);
         memory.read_latency_of.delete(next);
-        bench::send_key(list, next_key, second_reads % 3, STATUS_MATCH, 0);
-        bench::send_key(list, next_key);
         wait_list_done(list);
-        if (memory.times_read(next) - reads_before > 2) reads_again++;
-        second_reads++;
+        bench::send_key(list, next_key, 0, STATUS_NO_MATCH);
+        wait_list_done(list);
       end
       memory.read_latency_of.delete(next);
       bench::send_flush(list);
+      bench::send_flush(list + 32);
       wait_list_done(list);
+      wait_list_done(list + 32);
     end
     quiet_check();
-    $display("refill under write: %0d second reads, %0d copies read a third time", second_reads, reads_again);
-    if (reads_again == 0) bench::fail("no second copy was filled in the cycle of its write and read again");
+    reached = 0;
+    counts = "";
+    for (int count = -64; count <= 64; count++) begin
+      if (!seen_at.exists(count)) continue;
+      counts = {counts, $sformatf(" %0d", count)};
+      if (dropped_at.exists(count)) counts = {counts, "*"};
+      if (dropped_at.exists(count) && seen_at.exists(count + 1) && seen_at.exists(count + 2)) reached = 1;
+    end
+    $display("refill under write: %0d second reads, return counts (* read again):%s", second_reads, counts);
+    if (!reached) bench::fail("no first copy was filled one and two cycles after the one that the fill guard drops");
     bench::memory_defaults();
   endtask
 
