@@ -9,18 +9,20 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 # TIMING REPAIR
 # As after the tree, only hold is repaired, at both corners: delay cells on each failing input first, then the
-# resizer for a bounded count of iterations. With the global routes' parasitics pass-4 had 7,276 failing endpoints,
-# and the resizer alone took more than ten minutes for its first ten moves.
+# resizer for a bounded count of iterations. The delay cells are put in by odb, whose new nets the router learns of
+# only in incremental mode, so that mode starts first (the detailed placement after them crashed in the router on
+# pass-4). The resizer's pass times with placement parasitics, since with the global routes' parasitics each of its
+# moves re-routed the nets that it touched, about a minute a move on pass-4.
 estimate_parasitics -global_routing
 if {!$::env(SKIP_HOLD_REPAIR)} {
+  global_route -start_incremental
   set ::hold_delay_prefix route_hold_delay
   source $::env(FLOW_DIR)/hold_delays.tcl
-  global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_delays.rpt
-  estimate_parasitics -global_routing
 
   # The platform bars every *xp* cell, the delay cells among them.
+  estimate_parasitics -placement
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   repair_timing_helper -hold -max_iterations $::env(HOLD_REPAIR_ITERATIONS)
   global_route -start_incremental
