@@ -172,3 +172,25 @@ The design repair with the global routes' parasitics took 37 minutes:
    [INFO RSZ-0046] Found 7276 endpoints with hold violations.
 
 Hold then failed at 7,276 endpoints (-130.0 ps, -86.1 ns), against 2,324 after the tree with placement parasitics, because the late end of the tree moved from 672 ps to 781 ps. The resizer's hold repair, which this stage ran alone, made its first ten moves in more than ten minutes, so we stopped the run there, 2 hours 40 minutes into the route stage. No global-route database was written and detailed routing was not started. The route stage now puts delay cells on each failing input first, as after the tree, and bounds the resizer at 200 iterations. A trial of that step on pass-4's tree database, with placement parasitics and without the global routes, ran to its end after its delay cells were given names of their own (the tree stage's names were taken, and the first trial stopped there). Global routing of that step has not been run. Global routing and detailed routing are now separate make stages, so a stopped detailed route restarts from the saved global route.
+
+Route stage, second attempt
+---------------------------
+
+We ran the route stage again from pass-4's tree database, with the delay cells ahead of the resizer. Pin access, global routing and the design repair repeated the first attempt's figures (24, 39 and 38 minutes). The delay cells then went in, and the detailed placement after them crashed inside the router:
+
+::
+
+   Hold delay cells: 7217 on 5657 pins, 1617 pins left to the resizer for their setup slack, 0 without a cell pin, 41 s
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+    3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*) in /usr/local/bin/openroad.bin
+    6# dpl::Opendp::updateDbInstLocations() in /usr/local/bin/openroad.bin
+
+The delay cells and their nets are made by odb, and the router learns of a new net only in incremental mode, which the script started after the cells. On pass-4's tree database with a global route of no extra iterations (35 seconds), the old order crashed in the same place and the new order, which starts incremental mode first, ran through. The stage now uses the new order.
+
+The resizer's hold pass was also moved to placement parasitics, because with the global routes' parasitics each move re-routed the nets that it touched. That choice is wrong, as the third attempt showed.
+
+Route stage, third attempt
+--------------------------
+
+With the new order the delay cells went in without a crash. The resizer then timed hold with placement parasitics for the whole design, the clock tree included, and found 9,889 failing endpoints (-224.8 ps), against 7,274 failing inputs with the global routes' parasitics (5,657 given delay cells and 1,617 left for their setup slack). It made about four moves a second, and its table passed 5,000 iterations although it was given 500.
