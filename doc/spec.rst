@@ -235,7 +235,9 @@ Writes go to the host side in order, at most 32 outstanding. The unit keeps the 
 
 On a host reset it marks failed the list of every outstanding write, one per cycle, unpins every slot and empties its table. It answers the read engine's question whether a write of a given block is outstanding, by comparing against all 32 rows. In the other direction, the block of each accepted write is compared with the read engine's issued reads in the cycle after acceptance. A write that finds one is not sent to the host side until those reads have returned, and those reads are marked blocking and dropped. The result of the comparison is registered in the read engine and reaches the write table a cycle later, and a write request loaded in the cycle of the comparison waits for it before it is sent. Reads that are not yet issued cannot overtake the write, because the first check holds them.
 
-Completions go through an eight-entry queue to the ``cpl_`` port, whose output register is the head of the queue. A done completion waits in the queue until every write issued before it, its own included, has been answered. A walk that finds the queue full in cycle B gives up its step and launches it again once a place is free, so that it leaves the slot port to the other walks meanwhile. Link words of writes that have not yet gone to the host side wait in a four-entry store, and the write table keeps only list, slot, pin flag and block address. A record's write is counted in the table from the cycle in which the record is taken, and its row and link word are written from registers in the next cycle. The hazard comparison and the response handling take those registers in that cycle. A response unpins its slot two cycles later, after the search for a later write of the same slot, and a pin always wins over an unpin in the same cycle.
+Completions go through an eight-entry queue, made of two output registers and six entries behind them. The output registers take turns at the ``cpl_`` port, which the front one drives through a two-way select. A pop moves only the select and the flags, and the popped register is refilled in the next cycle, from the oldest entry or from the record taken in that cycle, while the other register is shown. The queue therefore still gives a completion in every cycle, and ``cpl_ready`` never selects data. A done completion waits in the queue until every write issued before it, its own included, has been answered. Whether the next front completion waits is worked out from registered fields for both outcomes of ``cpl_ready``, which picks one at the end. A walk that finds the queue full in cycle B gives up its step and launches it again once a place is free, so that it leaves the slot port to the other walks meanwhile.
+
+Link words of writes that have not yet gone to the host side wait in a four-entry store, and the write table keeps only list, slot, pin flag and block address. A record's write is counted in the table from the cycle in which the record is taken, and its row and link word are written from registers in the next cycle. Those accept registers take the address and link word of the walk's record and of the configuration record alike, and the record is picked after them, because the walks' valid arrives late and the registers stand far from the walks. The hazard comparison and the response handling take those registers in that cycle. A response unpins its slot two cycles later, after the search for a later write of the same slot, and a pin always wins over an unpin in the same cycle.
 
 Ingress
 -------
@@ -667,6 +669,8 @@ Clock plan
 Each clock enters on the north edge. The ``clk`` trunk runs on M6 and M7 to the middle of the west arm, where most of its 22,000 registers and the slot macros lie, and the ``aclk`` trunk on M6 and M7 down the west band to the AXI registers and the register files' write clocks. Leaf nets use M2 to M5. The macro clock pins hang on the register tree, a little early, to limit hold repair at the macro inputs, which need 50 ps of hold. The targets in each domain are 80 ps of skew and 350 ps of insertion delay.
 
 The RTL has 129 clock gates, with 39 to 520 registers each. Built as single gates, their own subtrees made the gated registers up to 240 ps later than the free ones (pass-1). After global placement each gate is therefore copied once for every cluster of at most 24 of its registers, cut by halving along the longer side, so that each copy is a leaf of the register tree. The enable is checked against the copy's own clock edge, so the enable wire to a copy counts in full, about 1.6 ps for every micron once the resizer has buffered it. Each copy is therefore placed on the line from its gate towards its cluster's centre, no farther from the gate than (slack - 40 ps) / 1.6 ps per um, where the slack is the gate's enable slack with placement parasitics before copying. The clock tree covers the rest of the way. A gate with less than 40 ps keeps no copies. On the frozen RTL this gives 976 gates from 130, and 56 gates have their copies held back from the cluster centres (pass-3).
+
+A late enable holds a gate's copies near its enable logic and far from its registers (pass-4). The gates of the write request, the list-state write and the read return therefore open on registered conditions that cover every load, and the late signal (the write request's send, ``ls_wr_ready``, ``rd_done_valid``) selects between new and old data at the registers. The list-state write register, the skid buffer entries and the completion queue take new data in every cycle in which the register or entry is free, because their contents count only while they are valid. The completion queue needs no such select, because a register that ``cpl_ready`` pops is refilled only in the next cycle.
 
 Our own script builds the tree before the flow's tree builder runs, which is then given only the two root nets. The root buffer stays at the clock pin. Every register sits one cell below a tap: a clock gate (ICGx8DC) or, for free registers, a BUFx12f for each cluster of at most 24 within 60 um, two cells within 3 ps of each other at both corners. Each macro clock pin gets a BUFx12f of its own on the register tree. Taps are capped at 40 fF, and above them a binary H-tree of inverters sized by load runs down to 60 um boxes. Each node stands in the middle of its children, because the middle of the east half's box is the notch's corner, around which the trunk's wires went. A load over 25 fF takes a BUFx24, which has a third of an INVx13's input capacitance, and each tap whose branch then inverts becomes an inverter. Branches longer than 80 um get repeaters at the same points in every branch of a level. With global-route parasitics on pass-3, the top level's wire ran 350 um with its detours and the far inverter's input switched in 246 ps. A gate whose copies are held near its enable logic drives a BUFx12f at each cluster, with a BUFx12f every 60 um on the way, so its registers arrive later by the gate's own delay and those repeaters.
 

@@ -235,16 +235,18 @@ module tme_ingress #(
     end
   end
 
+  // arr_valid comes from the port too late for a gate enable. While arr_ready_q is high the
+  // entry at skid_write is empty, so it takes arr_data in every such cycle.
   tme_icg u_skid_icg_0 (
     .clk         (clk),
-    .enable      (arr_take & !skid_write),
+    .enable      (arr_ready_q & !skid_write),
     .test_enable (scan_en),
     .gated_clk   (skid_clk_0)
   );
 
   tme_icg u_skid_icg_1 (
     .clk         (clk),
-    .enable      (arr_take & skid_write),
+    .enable      (arr_ready_q & skid_write),
     .test_enable (scan_en),
     .gated_clk   (skid_clk_1)
   );
@@ -401,6 +403,12 @@ module tme_ingress #(
     end
     park_write_row <= free_row;
     park_write_ctx <= match_index;
+  end
+
+  // Bit 0 of l_list is kept in a register of its own, because the walk's list-state write
+  // grant depends on it and goes back across the block.
+  always_ff @(posedge clk) begin
+    l_bank <= restart_fire ? ctx_list[restart_index][0] : head_data[112];
   end
 
   // CONTEXT TABLE AND BUSY BITS
@@ -717,7 +725,6 @@ module tme_ingress #(
 
   // LIST-STATE BANKS
   // Reads come first, then the sweep and a configuration packet's row, then the walk.
-  assign l_bank = l_list[0];
   assign l_row = l_list[8:1];
   assign config_bank = config_list[0];
   assign config_row_address = config_list[8:1];

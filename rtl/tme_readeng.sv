@@ -179,7 +179,6 @@ module tme_readeng #(
   logic [4:0]      returned_tag;
   logic [TAGS-1:0] returned_select;
   logic            returned_error;
-  logic            returned_load;
   logic            returned_clk;
 
   // FILL STAGING
@@ -596,7 +595,6 @@ module tme_readeng #(
   // output comes from the far side of the block.
   assign take_done = returned_valid & (stage == STAGE_IDLE) & !host_in_reset;
   assign rd_done_ready = (!returned_valid | take_done) & !host_in_reset;
-  assign returned_load = rd_done_valid & rd_done_ready;
 
   always_ff @(posedge clk) begin
     if (core_rst || host_in_reset) begin
@@ -606,17 +604,20 @@ module tme_readeng #(
     end
   end
 
+  // rd_done_valid is too late for a gate enable, so it holds the register in the data path.
   tme_icg u_returned_icg (
     .clk         (clk),
-    .enable      (returned_load),
+    .enable      (rd_done_ready),
     .test_enable (scan_en),
     .gated_clk   (returned_clk)
   );
 
   always_ff @(posedge returned_clk) begin
-    returned_tag <= rd_done_tag;
-    returned_select <= TAGS'(1) << rd_done_tag;
-    returned_error <= rd_done_error;
+    if (rd_done_valid) begin
+      returned_tag <= rd_done_tag;
+      returned_select <= TAGS'(1) << rd_done_tag;
+      returned_error <= rd_done_error;
+    end
   end
 
   // FILL STAGING

@@ -43,7 +43,7 @@ module tme_unlink (
 
   localparam int ROWS = 32;
   localparam int LINKS = 4;
-  localparam int SPARES = 7;     // completion entries behind the output register
+  localparam int SPARES = 6;     // completion entries behind the two output registers
   localparam logic [1:0] STATUS_DONE = 2'd3;
 
   // RECORD INTAKE
@@ -54,8 +54,6 @@ module tme_unlink (
   logic         take_write;
   logic         take_pin;
   logic [127:0] in_cpl;
-  logic [56:0]  in_addr;
-  logic [63:0]  in_link;
   logic [8:0]   in_list;
   logic [6:0]   in_fence;
 
@@ -67,15 +65,21 @@ module tme_unlink (
   logic [6:0]      tail_next;
   logic [6:0]      oldest_next;
   logic [6:0]      issue_next;
-  logic [6:0]      rows_next;
-  logic [6:0]      unissued;
-  logic            link_room;
+  logic [6:0]      rows_kept;       // rows and unissued links after this cycle if no write is taken
+  logic [6:0]      unissued_kept;
+  logic            room_kept;
+  logic            room_taken;
   logic [ROWS-1:0] row_valid;
   logic [ROWS-1:0] row_pin;
   logic [ROWS-1:0] row_hold;
   logic [56:0]     accept_addr;
+  logic [56:0]     accept_walk_addr;
+  logic [56:0]     accept_config_addr;
   logic [4:0]      accept_row;
   logic [63:0]     accept_link;
+  logic [63:0]     accept_walk_link;
+  logic [63:0]     accept_config_link;
+  logic            accept_config;   // the accept registers hold a configuration record
   logic [8:0]      accept_list;
   logic [7:0]      accept_slot;
   logic            accept_pin;
@@ -108,36 +112,49 @@ module tme_unlink (
   logic request_fresh;     // loaded from the accept registers, so its check is still on the way
   logic request_held;
   logic request_sent;
+  logic request_free;
+  logic request_open;      // registered superset of request_load
   logic request_load;
   logic request_clk;
   logic accept_clk;
 
   // COMPLETION QUEUE
-  logic         head_valid;
+  logic [1:0]   head_valid;       // per output register
   logic         head_show;
-  logic [6:0]   head_fence;
-  logic         head_clk;
+  logic         front;            // output register at the front of the queue
+  logic         port_front;       // copy of front for the port's select alone
+  logic         front_valid;
+  logic         back_valid;
+  logic [127:0] head_data [2];
+  logic [6:0]   head_fence [2];
+  logic [1:0]   head_done;
+  logic         front_wait;
+  logic         back_wait;
+  logic [1:0]   target;           // free output register that the next completion goes to
   logic         pop;
-  logic         head_free;
   logic         spare_empty;
-  logic         head_load;
-  logic         read_after_pop;
-  logic         read_after_stay;
-  logic         push_after_pop;
-  logic         push_after_stay;
-  logic [127:0] load_data;
-  logic [6:0]   load_fence;
-  logic         refill;
-  logic         load_wait;
-  logic         keep_wait;
+  logic         spare_take;
+  logic         spare_push;
+  logic         fill;
+  logic [127:0] fill_data;
+  logic [6:0]   fill_fence;
+  logic         fill_done;
+  logic         in_done;
+  logic         spare_wait;
+  logic         record_ahead_written;  // fence check of this cycle's record, for both outcomes of its write
+  logic         record_ahead_kept;
+  logic         record_show;
   logic         show_after_pop;
   logic         show_after_stay;
   logic [127:0] spare_data [SPARES];
   logic [6:0]   spare_fence [SPARES];
+  logic [SPARES-1:0] spare_done;
   logic [2:0]   spare_read;
   logic [2:0]   spare_write;
   logic [2:0]   spare_count;
-  logic [3:0]   queue_count_taken;
+  logic [3:0]   queue_count;
+  logic         queue_full;
+  logic         queue_last;
 
   // RECORD INTAKE
   assign wk_rec_ready = record_ready;
@@ -148,8 +165,6 @@ module tme_unlink (
   assign take_write = take_walk ? wk_rec_wr : (take_config & cf_rec_wr);
   assign take_pin = take_walk & wk_rec_wr;
   assign in_cpl = wk_rec_valid ? wk_rec_cpl : cf_rec_cpl;
-  assign in_addr = wk_rec_valid ? wk_rec_wr_addr : cf_rec_wr_addr;
-  assign in_link = wk_rec_valid ? wk_rec_wr_link : cf_rec_wr_link;
   assign in_list = wk_rec_valid ? wk_rec_wr_list : cf_rec_wr_list;
   assign record_write = take_write;
 
@@ -303,14 +318,22 @@ module tme_unlink (
     .gated_clk   (accept_clk)
   );
 
+  // Both records' address and link word are registered and picked after the registers,
+  // because wk_rec_valid comes late and the accept registers stand far from the walks.
   always_ff @(posedge accept_clk) begin
-    accept_addr <= in_addr;
+    accept_walk_addr <= wk_rec_wr_addr;
+    accept_config_addr <= cf_rec_wr_addr;
+    accept_walk_link <= wk_rec_wr_link;
+    accept_config_link <= cf_rec_wr_link;
+    accept_config <= !wk_rec_valid;
     accept_row <= tail[4:0];
-    accept_link <= in_link;
     accept_list <= in_list;
     accept_slot <= wk_rec_wr_slot;
     accept_pin <= take_pin;
   end
+
+  assign accept_addr = accept_config ? accept_config_addr : accept_walk_addr;
+  assign accept_link = accept_config ? accept_config_link : accept_walk_link;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -345,19 +368,25 @@ module tme_unlink (
   assign request_held = request_hold | (request_fresh & accept_blocked);
   assign wr_req_valid = request_valid & !(request_held & write_hold);
   assign request_sent = wr_req_valid & wr_req_ready;
-  assign request_load = (!request_valid | request_sent) & (issue != tail) & !host_in_reset;
+  assign request_free = !request_valid | request_sent;
+  assign request_open = (issue != tail) & !host_in_reset;
+  assign request_load = request_free & request_open;
   assign issue_next = host_in_reset ? tail_next : (request_load ? issue + 7'd1 : issue);
 
+  // The send comes late from the read engine's hold and the host side, so the gate opens on
+  // the registered terms and the send picks the new row in the data path.
   tme_icg u_request_icg (
     .clk         (clk),
-    .enable      (request_load),
+    .enable      (request_open),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
 
   always_ff @(posedge request_clk) begin
-    wr_req_addr <= issue_fresh ? accept_addr : row_addr[issue[4:0]];
-    wr_req_link <= issue_fresh ? accept_link : link_store[issue[1:0]];
+    if (request_free) begin
+      wr_req_addr <= issue_fresh ? accept_addr : row_addr[issue[4:0]];
+      wr_req_link <= issue_fresh ? accept_link : link_store[issue[1:0]];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -387,11 +416,13 @@ module tme_unlink (
   end
 
   // TABLE POINTERS
-  // The link-store room is worked out for both outcomes of the request load, which
+  // The room in the table and the link store is worked out for both outcomes of the
+  // record's write, which arrives late from the walks, and of the request load, which
   // arrives late behind the read engine's hold.
-  assign rows_next = tail_next - oldest_next;
-  assign unissued = tail_next - issue;
-  assign link_room = host_in_reset | (request_load ? (unissued != 7'(LINKS + 1)) : (unissued != 7'(LINKS)));
+  assign rows_kept = tail - oldest_next;
+  assign unissued_kept = tail - issue;
+  assign room_kept = (rows_kept != 7'(ROWS)) & (host_in_reset | (request_load ? (unissued_kept != 7'(LINKS + 1)) : (unissued_kept != 7'(LINKS))));
+  assign room_taken = (rows_kept != 7'(ROWS - 1)) & (host_in_reset | (request_load ? (unissued_kept != 7'(LINKS)) : (unissued_kept != 7'(LINKS - 1))));
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -412,54 +443,83 @@ module tme_unlink (
   end
 
   // COMPLETION QUEUE
+  // Two output registers take turns at the port. A popped register is refilled in the next
+  // cycle, while the other one is shown, so cpl_ready moves only the flags and never selects
+  // data. A register or spare entry is loaded whenever it is free, because its contents count
+  // only with its valid flag or the spare count.
   assign cpl_valid = head_show & !core_rst;
+  assign cpl_data = port_front ? head_data[1] : head_data[0];
   assign pop = cpl_valid & cpl_ready;
+  assign front_valid = front ? head_valid[1] : head_valid[0];
+  assign back_valid = front ? head_valid[0] : head_valid[1];
+  assign target[0] = !head_valid[0] & (!front | head_valid[1]);
+  assign target[1] = !head_valid[1] & (front | head_valid[0]);
   assign spare_empty = spare_count == 3'd0;
-  assign head_free = !head_valid | pop;
-  assign head_load = head_free & refill;
-  assign load_data = spare_empty ? in_cpl : spare_data[spare_read];
-  assign load_fence = spare_empty ? in_fence : spare_fence[spare_read];
+  assign spare_take = (|target) & !spare_empty;
+  assign spare_push = take & (!spare_empty | !(|target));
+  assign fill = (|target) & (!spare_empty | take);
+  assign fill_data = spare_empty ? in_cpl : spare_data[spare_read];
+  assign fill_fence = spare_empty ? in_fence : spare_fence[spare_read];
+  assign in_done = in_cpl[127:126] == STATUS_DONE;
+  assign fill_done = spare_empty ? in_done : spare_done[spare_read];
 
-  // A done completion is held until the oldest row has passed its fence. The queue's next
-  // state is worked out for both outcomes of cpl_ready, which arrives late and picks one.
+  // A done completion is held until the oldest row has passed its fence. The next front is
+  // worked out for both outcomes of cpl_ready, which arrives late and picks one. The record
+  // taken in this cycle, its write and its status come late from the walks, so they join
+  // just before cpl_ready.
   function automatic logic fence_ahead(input logic [6:0] fence);
     logic [6:0] distance;
     distance = fence - oldest_next;
     fence_ahead = !distance[6] & (distance != 7'd0);
   endfunction
 
-  assign refill = !spare_empty | take;
-  assign load_wait = (load_data[127:126] == STATUS_DONE) & fence_ahead(load_fence);
-  assign keep_wait = (cpl_data[127:126] == STATUS_DONE) & fence_ahead(head_fence);
-  assign show_after_pop = refill & !load_wait;
-  assign show_after_stay = head_valid ? !keep_wait : show_after_pop;
-  assign read_after_pop = !spare_empty;
-  assign read_after_stay = !head_valid & !spare_empty;
-  assign push_after_pop = take & !spare_empty;
-  assign push_after_stay = take & (head_valid | !spare_empty);
+  assign front_wait = front ? (head_done[1] & fence_ahead(head_fence[1])) : (head_done[0] & fence_ahead(head_fence[0]));
+  assign back_wait = front ? (head_done[0] & fence_ahead(head_fence[0])) : (head_done[1] & fence_ahead(head_fence[1]));
+  assign spare_wait = spare_done[spare_read] & fence_ahead(spare_fence[spare_read]);
+  assign record_ahead_written = fence_ahead(tail + 7'd1);
+  assign record_ahead_kept = fence_ahead(tail);
+  assign record_show = take & !(in_done & (take_write ? record_ahead_written : record_ahead_kept));
+  assign show_after_stay = front_valid ? !front_wait : (spare_empty ? record_show : !spare_wait);
+  assign show_after_pop = back_valid ? !back_wait : (spare_empty ? record_show : !spare_wait);
 
-  tme_icg u_head_icg (
-    .clk         (clk),
-    .enable      (head_load),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
+  // The port's bits and port_front feed nothing else, so that the selects can stand by the
+  // pins. The status is kept apart for the fence check. port_front toggles on its own, because
+  // a register loaded from front's input would be merged with front.
+  for (genvar entry = 0; entry < 2; entry++) begin : g_head
+    logic         head_clk;
+    logic [127:0] data;
+    logic [6:0]   fence;
+    logic         done;
 
-  always_ff @(posedge head_clk) begin
-    cpl_data <= load_data;
-    head_fence <= load_fence;
+    tme_icg u_icg (
+      .clk         (clk),
+      .enable      (target[entry] & (!spare_empty | record_ready)),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      data <= fill_data;
+      fence <= fill_fence;
+      done <= fill_done;
+    end
+
+    assign head_data[entry] = data;
+    assign head_fence[entry] = fence;
+    assign head_done[entry] = done;
   end
 
-  // Every record taken is written to the next free spare entry, which is counted only when
-  // the record does not go straight to the head.
+  // The entry at spare_write is free whenever record_ready is high, or it is the one moved
+  // to an output register in the same cycle.
   for (genvar entry = 0; entry < SPARES; entry++) begin : g_spare
     logic         spare_clk;
     logic [127:0] data;
     logic [6:0]   fence;
+    logic         done;
 
     tme_icg u_icg (
       .clk         (clk),
-      .enable      (take & (spare_write == 3'(entry))),
+      .enable      (record_ready & (spare_write == 3'(entry))),
       .test_enable (scan_en),
       .gated_clk   (spare_clk)
     );
@@ -467,33 +527,35 @@ module tme_unlink (
     always_ff @(posedge spare_clk) begin
       data <= in_cpl;
       fence <= in_fence;
+      done <= in_done;
     end
 
     assign spare_data[entry] = data;
     assign spare_fence[entry] = fence;
+    assign spare_done[entry] = done;
   end
-
-  assign queue_count_taken = 4'(head_valid) + 4'(spare_count) + 4'(take);
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      head_valid <= 1'b0;
+      head_valid <= '0;
       head_show <= 1'b0;
+      front <= 1'b0;
+      port_front <= 1'b0;
       spare_read <= '0;
       spare_write <= '0;
       spare_count <= '0;
     end else begin
-      head_valid <= pop ? refill : (head_valid | refill);
-      head_show <= pop ? show_after_pop : show_after_stay;
-      if (pop) begin
-        spare_count <= spare_count + 3'(push_after_pop) - 3'(read_after_pop);
-      end else begin
-        spare_count <= spare_count + 3'(push_after_stay) - 3'(read_after_stay);
+      for (int entry = 0; entry < 2; entry++) begin
+        head_valid[entry] <= (head_valid[entry] & !(pop & (front == 1'(entry)))) | (fill & target[entry]);
       end
-      if (pop ? read_after_pop : read_after_stay) begin
+      head_show <= pop ? show_after_pop : show_after_stay;
+      front <= front ^ pop;
+      port_front <= port_front ^ pop;
+      spare_count <= spare_count + 3'(spare_push) - 3'(spare_take);
+      if (spare_take) begin
         spare_read <= (spare_read == 3'(SPARES - 1)) ? 3'd0 : spare_read + 3'd1;
       end
-      if (pop ? push_after_pop : push_after_stay) begin
+      if (spare_push) begin
         spare_write <= (spare_write == 3'(SPARES - 1)) ? 3'd0 : spare_write + 3'd1;
       end
     end
@@ -501,13 +563,17 @@ module tme_unlink (
 
   // RECORD READY
   // Ready is registered, so it promises one free place in the queue, the table and the link store.
-  // The queue never holds more than it promised, so a pop always leaves a place. The pop
-  // comes late from the port and joins last.
+  // The queue never holds more than it promised, so a pop always leaves a place. The record
+  // taken in this cycle and the pop both come late, so they join last.
+  assign queue_count = 4'(head_valid[0]) + 4'(head_valid[1]) + 4'(spare_count);
+  assign queue_full = queue_count == 4'(SPARES + 2);
+  assign queue_last = queue_count == 4'(SPARES + 1);
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
       record_ready <= 1'b0;
     end else begin
-      record_ready <= (rows_next != 7'(ROWS)) & link_room & (pop | (queue_count_taken != 4'(SPARES + 1)));
+      record_ready <= (take_write ? room_taken : room_kept) & (pop | !(queue_full | (queue_last & take)));
     end
   end
 

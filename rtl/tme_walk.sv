@@ -233,7 +233,12 @@ module tme_walk #(
 
   // ENDING
   logic [WALK_CONTEXTS-1:0] reporting;
-  logic [CTX_BITS-1:0]      report_pick;
+  logic [WALK_CONTEXTS-1:0] report_select;
+  logic [1:0]               report_status_pick;
+  logic [1:0]               report_code_pick;
+  logic [4:0]               report_ticket_pick;
+  logic [8:0]               report_list_pick;
+  logic [63:0]              report_match_pick;
   logic                     report_accept;
   logic [1:0]               record_status;
   logic [45:0]              record_handle;
@@ -255,7 +260,8 @@ module tme_walk #(
   logic                     miss_load;
   logic                     miss_clk;
   logic [WALK_CONTEXTS-1:0] write_owner;     // one-hot context of the row in ls_wr_row
-  logic                     write_load;
+  logic                     write_free;
+  logic                     write_open;       // registered superset of the load
   logic                     write_direct;
   logic                     write_clk;
 
@@ -642,15 +648,28 @@ module tme_walk #(
   end
 
   always_comb begin
-    report_pick = '0;
     done_pick = '0;
     for (int c = WALK_CONTEXTS - 1; c >= 0; c--) begin
-      if (reporting[c]) begin
-        report_pick = CTX_BITS'(c);
-      end
       if (finishing[c]) begin
         done_pick = CTX_BITS'(c);
       end
+    end
+  end
+
+  // One-hot report pick for the record fields
+  always_comb begin
+    report_status_pick = '0;
+    report_code_pick = '0;
+    report_ticket_pick = '0;
+    report_list_pick = '0;
+    report_match_pick = '0;
+    for (int c = 0; c < WALK_CONTEXTS; c++) begin
+      report_select[c] = reporting[c] & !(|(reporting & ((WALK_CONTEXTS'(1) << c) - WALK_CONTEXTS'(1))));
+      report_status_pick = report_status_pick | ({2{report_select[c]}} & ctx_report_status[c]);
+      report_code_pick = report_code_pick | ({2{report_select[c]}} & ctx_report_code[c]);
+      report_ticket_pick = report_ticket_pick | ({5{report_select[c]}} & ctx_ticket[c]);
+      report_list_pick = report_list_pick | ({9{report_select[c]}} & ctx_list[c]);
+      report_match_pick = report_match_pick | ({64{report_select[c]}} & ctx_key[c][63:0]);
     end
   end
 
@@ -680,9 +699,9 @@ module tme_walk #(
       record_handle = consume ? b_handles[46*match_index +: 46] : '0;
       record_low = consume ? match_index : 2'd0;
     end else begin
-      record_status = ctx_report_status[report_pick];
+      record_status = report_status_pick;
       record_handle = '0;
-      record_low = ctx_report_code[report_pick];
+      record_low = report_code_pick;
     end
   end
 
@@ -690,8 +709,7 @@ module tme_walk #(
     if (b_record) begin
       wk_rec_cpl = {record_status, decide_ticket, decide_list, record_handle, record_low, decide_match_bits};
     end else begin
-      wk_rec_cpl = {record_status, ctx_ticket[report_pick], ctx_list[report_pick], record_handle, record_low,
-                    ctx_key[report_pick][63:0]};
+      wk_rec_cpl = {record_status, report_ticket_pick, report_list_pick, record_handle, record_low, report_match_pick};
     end
   end
 
@@ -704,10 +722,11 @@ module tme_walk #(
   // LIST-STATE WRITE AND DONE
   // The row goes out from a register, because the list-state banks lie far away. A step
   // that ends with a row to write loads it straight from cycle B when nothing else waits.
-  // Waiting rows take the register first, so the late cycle-B outcome only enables it.
+  // Waiting rows take the register first.
   assign any_writing = |writing;
-  assign write_direct = commit & ends & row_dirty & !any_writing & (!ls_wr_valid | ls_wr_ready);
-  assign write_load = (any_writing & (!ls_wr_valid | ls_wr_ready)) | write_direct;
+  assign write_free = !ls_wr_valid | ls_wr_ready;
+  assign write_direct = commit & ends & row_dirty & !any_writing & write_free;
+  assign write_open = any_writing | b_valid;
 
   always_comb begin
     for (int c = 0; c < WALK_CONTEXTS; c++) begin
@@ -730,18 +749,24 @@ module tme_walk #(
     end
   end
 
+  // The cycle-B outcome and ls_wr_ready come too late for a gate enable. The gate opens for
+  // any waiting row or step in cycle B, and a free register takes the fields whether or not
+  // a row is written, because its contents count only with ls_wr_valid (ls_wr_ready and the
+  // owner's state change both include it).
   tme_icg u_write_icg (
     .clk         (clk),
-    .enable      (write_load),
+    .enable      (write_open),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
 
   // The picked fields are zero when no row waits, so they are ORed with the direct ones.
   always_ff @(posedge write_clk) begin
-    write_owner <= write_pick | ({WALK_CONTEXTS{!any_writing}} & (WALK_CONTEXTS'(1) << b_ctx));
-    ls_wr_list <= pick_list | ({9{!any_writing}} & decide_list);
-    ls_wr_row <= pick_row | ({128{!any_writing}} & {row_tail_mask, 1'b1, row_head_valid, row_head_slot, row_tail, row_head});
+    if (write_free) begin
+      write_owner <= write_pick | ({WALK_CONTEXTS{!any_writing}} & (WALK_CONTEXTS'(1) << b_ctx));
+      ls_wr_list <= pick_list | ({9{!any_writing}} & decide_list);
+      ls_wr_row <= pick_row | ({128{!any_writing}} & {row_tail_mask, 1'b1, row_head_valid, row_head_slot, row_tail, row_head});
+    end
   end
 
   assign done_valid = |finishing;
@@ -868,7 +893,7 @@ module tme_walk #(
           end
         end
         REPORT: begin
-          if (report_accept && report_pick == CTX_BITS'(c)) begin
+          if (report_accept && report_select[c]) begin
             state_next = dirty ? STATE_WRITE : DONE;
           end
         end

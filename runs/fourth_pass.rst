@@ -193,4 +193,47 @@ The resizer's hold pass was also moved to placement parasitics, because with the
 Route stage, third attempt
 --------------------------
 
-With the new order the delay cells went in without a crash. The resizer then timed hold with placement parasitics for the whole design, the clock tree included, and found 9,889 failing endpoints (-224.8 ps), against 7,274 failing inputs with the global routes' parasitics (5,657 given delay cells and 1,617 left for their setup slack). It made about four moves a second, and its table passed 5,000 iterations although it was given 500.
+With the new order the delay cells went in without a crash. The resizer then timed hold with placement parasitics for the whole design, the clock tree included, and found 9,889 failing endpoints (-224.8 ps), against 7,274 failing inputs with the global routes' parasitics (5,657 given delay cells and 1,617 left for their setup slack). It made about four moves a second, and its table passed 5,000 iterations although it was given 500. We stopped it after 7,360 moves, 35 minutes in, with hold at -202.3 ps and -14.3 ns on those parasitics (2,775 buffers in its last pass), so the route stage again wrote no database. The stage now leaves the resizer out and puts in only the delay cells, which the global routes' parasitics size. Pass-4's route stage has to be run again with it.
+
+place-6
+-------
+
+Pass-4's tree was late behind gates that had to stay near their late enables: the completion head's gate, whose enable came from ``cpl_ready`` with 560 ps of input delay, and the write request, list-state write, read return and skid buffer gates. Their enables are now registered conditions that cover every load, and the late signal selects between new and old data at the registers. The completion queue now has two output registers that take turns at the port, so ``cpl_ready`` moves only the select and the flags. The accept registers take both records' address and link word and pick after the registers, and the list-state bank select has a register of its own. The bench figures did not change, and a side-by-side simulation of the new unlink unit against the old one matched every output over eight seeds of 400,000 cycles.
+
+The RTL was synthesised, placed and given its tree on 4 threads, before the read-ahead fix was added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - pass-4
+     - place-6
+   * - clk WNS, TNS at placement
+     - -157.9 ps, -2.63 ns
+     - -78.5 ps, -3.60 ns (``u_walk.wk_rec_wr_addr`` from ``u_cache.a_slot``)
+   * - gates held back near their enables
+     - several (56 of 130 on pass-3)
+     - none (984 copies of 130 gates)
+   * - clk latency after the tree, slow corner
+     - 264 to 672 ps
+     - 274 to 528 ps
+   * - clk latency, fast corner
+     - 172 to 441 ps
+     - 180 to 339 ps
+   * - aclk latency, slow corner
+     - 158 to 287 ps
+     - 151 to 245 ps
+   * - hold delay cells, resizer's hold buffers
+     - 28,470 and 2,800
+     - 23,465 and 1,555
+   * - setup after the tree's repairs
+     - -173.2 ps, -27.6 ns
+     - -86.9 ps, -3.83 ns
+   * - hold after repair
+     - -48.7 ps
+     - -5.07 ps (fast corner)
+   * - cells synthesised, placed
+     - 139,888, 173,022
+     - 139,051, 171,896
+
+The late end of the tree is now the read engine's row gates (``u_readeng.g_row[21]``), whose copies reach 75 to 105 um. Insertion and skew still miss the specification's 350 ps and 80 ps. The failing paths at placement are the record's write address from the cache's ``a_slot`` (57 bits), the slot macros' address (-60.9 ps), ``decide_emptied`` (-51.5 ps), and ``cpl_valid`` and ``arr_ready`` (-42.6 and -36.0 ps) from the core reset's bridge on the west side. This is one placement: two earlier ones of the same change failed elsewhere (the completion registers at -189 and -121 ps) until those paths were restructured, and ``cpl_ready`` to the show flag has only 2.2 ps. The tree report also shows slews over the limit, up to 176 ps at a buffer's input. The clocks and structure checks of sign-off have not run on it.

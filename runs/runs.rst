@@ -110,6 +110,17 @@ One row for each run that decided something. Timing is at the slow corner with t
      - 23,935 placed (design area less the macros)
      - 173,022 placed
 
+   * - `place-6`_ (registered gate enables, completion queue with two output registers, before the read-ahead fix)
+     - clock tree with its repairs
+     - -78.5 placed, -86.9 after the tree
+     - -3.60 placed, -3.83 after the tree
+     - +251.8 placed
+     - -5.07 ps after repair (fast corner)
+     - not run
+     - not run
+     - not counted
+     - 139,051 synthesised, 171,896 placed
+
 .. _place-1: first_placement.rst#place-1
 .. _place-2: first_placement.rst#place-2
 .. _place-3: first_pass.rst#place-3
@@ -119,6 +130,7 @@ One row for each run that decided something. Timing is at the slow corner with t
 .. _pass-2: second_pass.rst
 .. _pass-3: third_pass.rst
 .. _pass-4: fourth_pass.rst
+.. _place-6: fourth_pass.rst#place-6
 
 Function and crossing runs
 --------------------------
