@@ -168,8 +168,14 @@ Function and crossing runs
    * - cov-3
      - ``signoff run --only lock,design,bench,coverage`` on the same RTL and bench, 4 cores, 10 minutes
      - lines 99.1% (1,283 of 1,294), branches 98.7% (603 of 611)
+   * - mutants-5
+     - ``signoff run --only lock,design,bench,mutants`` on the RTL with the registered gate enables and the completion queue's two output registers, 4 cores, 18 minutes
+     - bench passed, 16 of 16 runs; 29 of 30 caught (at least 26), 16 of 20 in control logic (at least 14), the same five survivors
+   * - cov-4
+     - ``signoff run --only lock,design,bench,coverage`` on the same RTL and bench, 4 cores, 10 minutes
+     - lines 99.2% (1,311 of 1,322), branches 98.6% (622 of 631)
 
-Survivors of mutants-3 and mutants-4 (the same five), and what the bench does about them:
+Survivors of mutants-3, mutants-4 and mutants-5 (the same five), and what the bench does about them:
 
 - 8 (clock of the read-ahead register's gate inverted): the register loads half a cycle early, and a read-ahead that meets a busy register is dropped. At the ports this only loses a read-ahead, which the specification allows, so it shows as performance alone. No test yet forces the one-cycle coincidence that would make it visible.
 - 92 and 99 (the unfill path disabled): the refill test at the end of the hazards run reached this case on the frozen RTL, where a block read a second time was filled in the cycle after a consume's write was taken. With a gap of two cycles that test failed on the frozen RTL itself (refill-1): a read-ahead that missed its first copy's fill read the block again, and the second copy was linked with the consumed receive still in it. The read engine now drops a read-ahead when a block is linked behind its predecessor, so a second copy can only come from an append to a tail whose read-ahead is still out. In that case the unfill fired in 2 of 40 attempts of a scratch bench, and a copy of the RTL with the unfill stuck off gave the same reads and outcome, because the stale copy differs only in its zero next pointer, which the next walk refreshes in the same cycle. No test at the ports separates them while software keeps to the interface rules. This is reasoning from that bench, not a proof.
