@@ -46,7 +46,7 @@ A walk serves one arrival on one list. It starts with the list's state row, foll
 A cached step is fixed at two cycles.
 
 * Cycle A. The slot address is in the macros. The eight entry macros return the whole block (1024 bits), which goes straight to the four comparators, and the match vector is registered. The link macro returns the slot's owning list and block address, which are checked against the context's expectation and registered with the slot's next slot, next valid and valid mask from flops, and the link word from entry macro 7. Whether any valid entry matches, and whether the block has a cached successor and is not the tail, are registered as well, so that cycle B starts its decision to move on from registers.
-* Cycle B. The context takes its decision. The arbiter picks one ready context, and its slot address is launched into the macros and its key into the compare key register. A walk that moves on to a cached next block and wins the arbiter in the same cycle is launched with its own key, which the compare array keeps from cycle A, so that its late decision drives only the last stage of the address and key selects.
+* Cycle B. The context takes its decision. The arbiter picks one ready context, and its slot address is launched into the macros and its key into the compare key register. A walk that moves on to a cached next block and wins the arbiter in the same cycle is launched with its own key, which the compare array keeps from cycle A, so that its late decision drives only the last stage of the address and key selects. The round-robin pick drives the stage before it. It starts from flags that each context registers with its state (ready, ready without a step that waits for record room, and both again at or above the round-robin pointer), and the contexts ahead of the deciding walk are worked out in its cycle A. Head launches, entry macro 7 writes and fills are granted from registers alone, so their address is selected first.
 
 With two or more walks in flight the arbiter fills every cycle, so the cache compares four entries per cycle.
 
@@ -162,7 +162,7 @@ Either way a waiting context is woken. After a link it steps onto the new slot. 
 
 A walk decides on a read-ahead from ``next_valid`` of its slot as read in cycle A, and the request reaches the table one cycle after cycle B at the earliest. A fill linked behind the slot in cycle A is passed to the decision, and one in cycle B is dropped by the fill guard (Fill). A read of the block that is linked later has left the table by the time of the search, so without a further rule the block is read a second time while it is cached, which returned a receive handle twice (see Counterexamples). The request register therefore drops a read-ahead when a block is linked behind its predecessor, and a read-ahead whose block is linked in its search cycle gets its link-allowed flag clear and no tag. In the decision cycle the row is still in the table, so no check is needed there. A walk's own read keeps its flag in the same case, because the walk waits for it and steps onto the newer copy, so it costs one read. A read-ahead therefore never reads a block that is cached behind its predecessor.
 
-A read that returns an error response is dropped, and a waiting context ends with error code 2. While the host side is in reset, no read is issued, every outstanding read is forgotten and waiting contexts end with error code 3.
+A read that returns an error response is dropped, and a waiting context ends with error code 2. While the host side is in reset, no read is issued, every outstanding read is forgotten and waiting contexts end with error code 3. A block that is already staged when ``host_in_reset`` rises is still filled in that first cycle and wakes its walk, because both of its rows have left the reorder buffer. The fill request therefore comes from the staging register alone, and the host reset does not reach the slot-port arbiter.
 
 Fill
 ~~~~
@@ -511,7 +511,9 @@ Clocks, resets and crossings
 Reset bridges
 ~~~~~~~~~~~~~
 
-Each domain has a reset bridge of two flops with no reset of their own, which synchronises assertion as well as release. Its output is the domain's reset, which every other flop applies synchronously, and it also gates the domain's handshake outputs (``arr_ready`` and ``cpl_valid`` on ``clk``, the AXI valid and ready outputs on ``aclk``). An asynchronous assertion would reach those outputs and the logic behind them at an arbitrary point of the clock cycle, which timing analysis does not cover. In ``scan_mode`` the bridge is bypassed and the domain reset follows the reset port. The bridges stay off the scan chains.
+Each domain has a reset bridge of two flops with no reset of their own, which synchronises assertion as well as release. Its output is the domain's reset, which every other flop applies synchronously. A second chain of two flops in the bridge synchronises the same reset port, inverted so that synthesis keeps the chains apart, and gates the domain's handshake outputs (``arr_ready`` and ``cpl_valid`` on ``clk``, the AXI valid and ready outputs on ``aclk``). It drives nothing else, so its last flop is placed by those ports. Taken from the end of the reset's fan-out tree, the gate cost 400 ps of buffering on the way to ``cpl_valid`` (pass-5). An asynchronous assertion would reach the outputs and the logic behind them at an arbitrary point of the clock cycle, which timing analysis does not cover. In ``scan_mode`` the bridge is bypassed, and the domain reset and the output gates follow the reset port. The bridges stay off the scan chains.
+
+Both chains sample the reset port on the same edges, so the outputs normally close on the first edge of the synchronised reset, as the logic behind them does. A reset edge that falls between the two first stages' sampling points puts the chains one cycle apart, in assertion or in release. Either order is safe. An output that is still open in the first cycle of the reset completes a transfer as if the reset had come a cycle later, and an item accepted then is dropped with the rest. An output that closes a cycle early holds back a transfer that the reset would drop in the next cycle. At release, the register behind each gated output has been cleared by the reset, so the order does not matter there either.
 
 A reset pulse must be seen by both bridge flops, and every synchronous flop must then see one active edge, so each reset is at least 4 cycles of its own clock long. At power-up both resets are held together for at least 8 cycles of each clock. The four handshake synchronisers are never reset, because they must carry the handshake through either reset, so after power-up they hold unknown values until the core request, which the core reset sets, has passed through them and back. The four-state check (``make xcheck``) shows the handshake outputs known after 5 cycles and unknown after 4.
 
@@ -570,7 +572,7 @@ Core reset alone:
 Host reset alone:
 
 #. The host domain enters reset: its AXI outputs go low, its FIFO ends are reset and it raises its request.
-#. The core side sees the request as ``host_in_reset``. Waiting walks end with error code 3, read tags are freed, the unlink unit marks failed the lists of outstanding writes, and the core FIFO ends are reset. It then raises its acknowledge.
+#. The core side sees the request as ``host_in_reset``. Waiting walks end with error code 3, read tags are freed, the unlink unit marks failed the lists of outstanding writes, and the core FIFO ends are reset. It then raises its acknowledge. A fill of a block staged before the request may still be granted in the first cycle of ``host_in_reset`` (Read engine). It reads no crossing, so the core ends close and clear on the same edges as before and the ordering above holds.
 #. When the host reset input has been released and the acknowledge is seen, the host side drops its request and releases its FIFO ends.
 #. The core side sees the request drop, releases its FIFO ends and drops its acknowledge. ``host_in_reset`` falls, and reads and writes may be issued again.
 
@@ -670,7 +672,7 @@ Each clock enters on the north edge. The ``clk`` trunk runs on M6 and M7 to the 
 
 The RTL has 129 clock gates, with 39 to 520 registers each. Built as single gates, their own subtrees made the gated registers up to 240 ps later than the free ones (pass-1). After global placement each gate is therefore copied once for every cluster of at most 24 of its registers within 45 um (width and height together), cut by halving along the longer side, so that each copy is a leaf of the register tree. The enable is checked against the copy's own clock edge, so the enable wire to a copy counts in full, about 1.6 ps for every micron once the resizer has buffered it. Each copy is therefore placed on the line from its gate towards its cluster's centre, no farther from the gate than (slack - 40 ps) / 1.6 ps per um, where the slack is the gate's enable slack with placement parasitics before copying. The clock tree covers the rest of the way. A gate with less than 40 ps keeps no copies. On the frozen RTL a cut by count alone gave 976 gates from 130 (pass-3), and a fifth of those copies spread over more than 60 um, so the tree split them again. With the 45 um bound, the placement of pass-6 gives 1,752 copies.
 
-A late enable holds a gate's copies near its enable logic and far from its registers (pass-4). The gates of the write request, the list-state write and the read return therefore open on registered conditions that cover every load, and the late signal (the write request's send, ``ls_wr_ready``, ``rd_done_valid``) selects between new and old data at the registers. The list-state write register, the skid buffer entries and the completion queue take new data in every cycle in which the register or entry is free, because their contents count only while they are valid. The completion queue needs no such select, because a register that ``cpl_ready`` pops is refilled only in the next cycle.
+A late enable holds a gate's copies near its enable logic and far from its registers (pass-4). The gates of the write request, the list-state write and the read return therefore open on registered conditions that cover every load, and the late signal (the write request's send, ``ls_wr_ready``, ``rd_done_valid``) selects between new and old data at the registers. The list-state write register, the skid buffer entries and the completion queue take new data in every cycle in which the register or entry is free, because their contents count only while they are valid. The completion queue needs no such select, because a register that ``cpl_ready`` pops is refilled only in the next cycle. The start and step gates of a walk context open on the registered start of any item for that context while it is idle, because whether the item is an arrival comes from the park macro's read. An idle context that takes the fields of a configuration packet ignores them.
 
 Our own script builds the tree before the flow's tree builder runs, which is then given only the two root nets. The root buffer stays at the clock pin. Every register sits one cell below a tap: a clock gate (ICGx8DC) or, for free registers, a BUFx12f for each cluster of at most 24 within 60 um, two cells within 3 ps of each other at both corners. Each macro clock pin gets a BUFx12f of its own on the register tree. Taps are capped at 40 fF, and above them a binary H-tree sized by load runs down to 45 um boxes. An INVx13 drives every load up to 40 fF and a BUFx24 only heavier ones, because a BUFx24 node cost 42 to 49 ps against 22 to 32 ps for an INVx13 at the same load. Each node stands in the middle of its children, because the middle of the east half's box is the notch's corner, around which the trunk's wires went. Branches longer than 80 um get repeaters at the same points in every branch of a level. The driver of each group of taps is a buffer or an inverter, whichever keeps the taps' clock true, so taps stay buffers. With global-route parasitics on pass-3, the top level's wire ran 350 um with its detours and the far inverter's input switched in 246 ps. A gate whose copies are held near its enable logic drives a BUFx12f at each cluster, with a BUFx12f every 100 um on the way, so its registers arrive later by the gate's own delay and those repeaters. Once the tree stands, each group driver and then each leaf driver whose latest register is more than 38 ps early gets up to three BUFx4f in front of it, towards the latest register of its clock, and macro clock pins are kept 20 ps earlier than the registers. The tree's cells are dont_touch, and their supplies are connected before that is set, because ``global_connect`` skips dont_touch cells.
 

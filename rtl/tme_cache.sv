@@ -8,7 +8,9 @@ module tme_cache #(
   input  logic                       launch_valid,
   input  logic                       port_read,       // a launch may come, so the macros read
   input  logic                       launch_again,    // to b_next_slot
-  input  logic [7:0]                 launch_slot,
+  input  logic                       launch_head,
+  input  logic [7:0]                 head_slot,
+  input  logic [7:0]                 ready_slot,      // round-robin pick of the ready contexts
   input  logic                       e7_grant,
   input  logic [7:0]                 e7_slot,
   input  logic [63:0]                e7_link,
@@ -29,6 +31,7 @@ module tme_cache #(
   input  logic [56:0]                a_addr,
   input  logic                       a_at_tail,
   output logic [3:0]                 a_mask,
+  output logic                       a_emptied,       // the slot has one valid entry
   output logic [711:0]               compare_fields,
   output logic                       b_valid,
   output logic [7:0]                 b_slot,
@@ -68,7 +71,10 @@ module tme_cache #(
   logic          entry_ce;
   logic          entry_7_ce;
   logic          entry_7_we;
+  logic          fixed_use;
+  logic [7:0]    fixed_addr;
   logic [7:0]    early_addr;
+  logic [7:0]    launch_slot;
   logic [7:0]    port_addr;
   logic [127:0]  entry_7_wdata;
   logic [127:0]  entry_rdata [8];
@@ -80,6 +86,8 @@ module tme_cache #(
   // CYCLE A
   logic       a_valid;
   logic [7:0] a_slot;
+  logic [7:0] a_slot_inverse;   // for the emptied select alone
+  logic [255:0] slot_last;
   logic       a_owner_ok;
   logic       a_relinked;
   logic       a_next_nonzero;
@@ -110,9 +118,14 @@ module tme_cache #(
   assign entry_7_we = fill_write | e7_grant;
   assign entry_7_wdata = e7_grant ? {e7_link, 64'd0} : fill_data[1023:896];
 
-  // The deciding walk's own step is the late arrival here, so it takes the last mux stage.
-  assign early_addr = e7_grant ? e7_slot : (fill_write ? victim_slot : launch_slot);
+  // Head launches, entry macro 7 writes and fills are granted from registers, so their
+  // address is put together first. The round-robin pick and the deciding walk's own step
+  // are the late arrivals here, so they take the last two mux stages.
+  assign fixed_use = launch_head | e7_grant | fill_write;
+  assign fixed_addr = launch_head ? head_slot : (e7_grant ? e7_slot : victim_slot);
+  assign early_addr = fixed_use ? fixed_addr : ready_slot;
   assign port_addr = launch_again ? b_next_slot : early_addr;
+  assign launch_slot = launch_head ? head_slot : ready_slot;
 
   tme_sram_256x128 u_entry_0 (
     .clk   (clk),
@@ -217,6 +230,12 @@ module tme_cache #(
     a_slot <= launch_again ? b_next_slot : launch_slot;
   end
 
+  // The inverted copy gets a fan-out tree of its own, because the emptied flag goes far,
+  // and synthesis cannot merge it with a_slot.
+  always_ff @(posedge clk) begin
+    a_slot_inverse <= ~(launch_again ? b_next_slot : launch_slot);
+  end
+
   assign a_owner_ok = slot_valid[a_slot] & (link_rdata[65:57] == a_list) & (link_rdata[56:0] == a_addr);
 
   // A fill that links behind the slot in cycle A is passed straight to the result. Whether
@@ -226,6 +245,15 @@ module tme_cache #(
   assign a_next_nonzero = row[1023:967] != 57'd0;
   assign a_next_valid = a_relinked | next_valid[a_slot];
   assign a_mask = valid_mask[a_slot];
+
+  // Whether a consume empties the block is known for every slot ahead of the select.
+  always_comb begin
+    for (int s = 0; s < 256; s++) begin
+      slot_last[s] = (valid_mask[s] != 4'd0) & ((valid_mask[s] & (valid_mask[s] - 4'd1)) == 4'd0);
+    end
+  end
+
+  assign a_emptied = slot_last[~a_slot_inverse];
 
   tme_icg u_result_icg (
     .clk         (clk),

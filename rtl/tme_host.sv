@@ -7,6 +7,7 @@ module tme_host (
   input  logic         scan_mode,
   input  logic         scan_en,
   output logic         core_rst,        // clk-domain reset for the whole core
+  output logic         core_ports_open, // not in core reset, for arr_ready and cpl_valid
   output logic         core_drained,    // core reset handshake complete
   output logic         host_in_reset,   // host side in reset or its handshake not complete
   input  logic         rd_req_valid,
@@ -72,19 +73,22 @@ module tme_host (
   // RESET BRIDGES
 
   logic host_rst;
+  logic host_ports_open;
 
   tme_reset_bridge u_core_reset_bridge (
-    .clk       (clk),
-    .reset_n   (rst_n),
-    .scan_mode (scan_mode),
-    .rst       (core_rst)
+    .clk        (clk),
+    .reset_n    (rst_n),
+    .scan_mode  (scan_mode),
+    .rst        (core_rst),
+    .ports_open (core_ports_open)
   );
 
   tme_reset_bridge u_host_reset_bridge (
-    .clk       (aclk),
-    .reset_n   (aresetn),
-    .scan_mode (scan_mode),
-    .rst       (host_rst)
+    .clk        (aclk),
+    .reset_n    (aresetn),
+    .scan_mode  (scan_mode),
+    .rst        (host_rst),
+    .ports_open (host_ports_open)
   );
 
   // HANDSHAKE SYNCHRONISERS
@@ -387,7 +391,7 @@ module tme_host (
     end
   end
 
-  assign m_axi_arvalid = read_address_valid & !host_rst;
+  assign m_axi_arvalid = read_address_valid & host_ports_open;
   assign m_axi_araddr = {read_address, 7'd0};
   assign m_axi_arid = read_address_tag;
   assign m_axi_arlen = 8'd1;
@@ -493,7 +497,7 @@ module tme_host (
     end
   end
 
-  assign m_axi_rready = read_ready & !host_rst;
+  assign m_axi_rready = read_ready & host_ports_open;
 
   // REORDER BUFFER
 
@@ -629,13 +633,13 @@ module tme_host (
   end
 
   // The link word sits at byte 120 of the block, which is lane 7 of the bus.
-  assign m_axi_awvalid = write_address_valid & !host_rst;
+  assign m_axi_awvalid = write_address_valid & host_ports_open;
   assign m_axi_awaddr = {write_address, 7'd120};
   assign m_axi_awid = 5'd0;
   assign m_axi_awlen = 8'd0;
   assign m_axi_awsize = 3'd3;
   assign m_axi_awburst = 2'b01;
-  assign m_axi_wvalid = write_data_valid & !host_rst;
+  assign m_axi_wvalid = write_data_valid & host_ports_open;
   assign m_axi_wdata = {8{write_link}};
   assign m_axi_wstrb = {8'hff, 56'd0};
   assign m_axi_wlast = 1'b1;
@@ -700,7 +704,7 @@ module tme_host (
     end
   end
 
-  assign m_axi_bready = write_ready & !host_rst;
+  assign m_axi_bready = write_ready & host_ports_open;
 
   // OUTSTANDING TRANSFERS
 

@@ -5,6 +5,7 @@ module tme_ingress #(
 ) (
   input  logic                clk,
   input  logic                core_rst,
+  input  logic                core_ports_open,
   input  logic                core_drained,
   input  logic                host_in_reset,
   input  logic                scan_en,
@@ -12,6 +13,7 @@ module tme_ingress #(
   output logic                arr_ready,
   input  logic [127:0]        arr_data,
   output logic                start_valid,
+  output logic                start_open,       // registered superset of start_valid
   output logic [CTX_BITS-1:0] start_ctx,
   output logic [4:0]          start_ticket,
   output logic [8:0]          start_list,
@@ -54,6 +56,7 @@ module tme_ingress #(
   logic [1:0]   skid_valid_next;
   logic         skid_write;
   logic         skid_read;
+  logic         skid_read_inverse;   // for the list and kind bits alone
   logic         skid_clk_0;
   logic         skid_clk_1;
   logic [127:0] skid_data_0;
@@ -205,11 +208,13 @@ module tme_ingress #(
   logic [127:0] state_rdata [2];
 
   // SKID BUFFER
-  assign arr_ready = arr_ready_q & !core_rst;
+  assign arr_ready = arr_ready_q & core_ports_open;
   assign arr_take = arr_valid & arr_ready;
   assign head_valid = skid_valid[skid_read];
+  // The list and kind bits take an inverted copy of skid_read, so that the busy lookup and
+  // the dispatch decision do not wait for the fan-out of the whole select.
   assign head_data = skid_read ? skid_data_1 : skid_data_0;
-  assign head_list = head_data[120:112];
+  assign head_list = skid_read_inverse ? skid_data_0[120:112] : skid_data_1[120:112];
 
   always_comb begin
     skid_valid_next = skid_valid;
@@ -226,11 +231,13 @@ module tme_ingress #(
       skid_valid <= '0;
       skid_write <= 1'b0;
       skid_read <= 1'b0;
+      skid_read_inverse <= 1'b1;
       arr_ready_q <= 1'b0;
     end else begin
       skid_valid <= skid_valid_next;
       skid_write <= skid_write ^ arr_take;
       skid_read <= skid_read ^ item_fire;
+      skid_read_inverse <= !(skid_read ^ item_fire);
       arr_ready_q <= !(&skid_valid_next) & sweep_done_next & core_drained;
     end
   end
@@ -350,7 +357,7 @@ module tme_ingress #(
   // it may then be a configuration packet whose row write follows, no dispatch comes two
   // cycles after a restart, no restart one cycle after it and no packet one cycle after it.
   assign head_go = head_busy ? (takeover | free_row_found) : (free_found | reuse);
-  assign head_config = head_data[127:126] != KIND_ARRIVAL;
+  assign head_config = (skid_read_inverse ? skid_data_0[127:126] : skid_data_1[127:126]) != KIND_ARRIVAL;
   assign item_config = item_data[127:126] != KIND_ARRIVAL;
   assign item_window = !config_busy & !item_last & !(e_valid & e_restart);
   assign restart_slot = item_last | !head_valid | !head_go;
@@ -408,7 +415,7 @@ module tme_ingress #(
   // Bit 0 of l_list is kept in a register of its own, because the walk's list-state write
   // grant depends on it and goes back across the block.
   always_ff @(posedge clk) begin
-    l_bank <= restart_fire ? ctx_list[restart_index][0] : head_data[112];
+    l_bank <= restart_fire ? ctx_list[restart_index][0] : head_list[0];
   end
 
   // CONTEXT TABLE AND BUSY BITS
@@ -553,6 +560,7 @@ module tme_ingress #(
   assign e_config = e_valid & (e_kind != KIND_ARRIVAL);
 
   assign start_valid = e_valid & (e_kind == KIND_ARRIVAL);
+  assign start_open = e_valid;
   assign start_ctx = e_ctx;
   assign start_ticket = e_ticket;
   assign start_list = e_list;

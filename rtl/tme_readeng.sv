@@ -695,8 +695,11 @@ module tme_readeng #(
 
   // FILL
   // A fill whose predecessor is being decided on in this very cycle is dropped, because
-  // the decision may free or relink that slot.
-  assign fill_req = (stage == STAGE_FULL) & !host_in_reset;
+  // the decision may free or relink that slot. The request comes from the stage register
+  // alone, so that the host reset stays off the slot-port arbiter. A block staged when the
+  // host side enters reset is still filled in that first cycle, because its data has already
+  // left the reorder buffer.
+  assign fill_req = stage == STAGE_FULL;
   assign fill_list = stage_list;
   assign fill_addr = stage_addr;
   assign fill_pred_valid = stage_pred_valid;
@@ -712,8 +715,9 @@ module tme_readeng #(
 
   // A write of the block accepted a cycle before the fill has not marked the row yet. The
   // block is linked anyway and its slot freed in the next cycle, before a walk can reach it.
+  // This holds for a fill in the first cycle of a host reset as well.
   always_ff @(posedge clk) begin
-    if (core_rst || host_in_reset) begin
+    if (core_rst) begin
       unfill_valid <= 1'b0;
     end else begin
       unfill_valid <= fill_written & accept_valid & (stage_addr == accept_addr);

@@ -2,10 +2,12 @@
 module tme_unlink (
   input  logic         clk,
   input  logic         core_rst,
+  input  logic         core_ports_open,
   input  logic         host_in_reset,
   input  logic         scan_en,
   input  logic         wk_rec_valid,
   output logic         wk_rec_ready,
+  output logic         wk_rec_room,     // equal to wk_rec_ready, for the slot-port arbiter alone
   input  logic [127:0] wk_rec_cpl,
   input  logic         wk_rec_wr,
   input  logic [56:0]  wk_rec_wr_addr,
@@ -48,6 +50,7 @@ module tme_unlink (
 
   // RECORD INTAKE
   logic         record_ready;
+  logic         record_full;      // inverted copy of record_ready
   logic         take_walk;
   logic         take_config;
   logic         take;
@@ -155,9 +158,11 @@ module tme_unlink (
   logic [3:0]   queue_count;
   logic         queue_full;
   logic         queue_last;
+  logic         record_room_next;
 
   // RECORD INTAKE
   assign wk_rec_ready = record_ready;
+  assign wk_rec_room = !record_full;
   assign cf_rec_ready = record_ready & !wk_rec_valid;
   assign take_walk = wk_rec_valid & record_ready;
   assign take_config = cf_rec_valid & cf_rec_ready;
@@ -447,7 +452,7 @@ module tme_unlink (
   // cycle, while the other one is shown, so cpl_ready moves only the flags and never selects
   // data. A register or spare entry is loaded whenever it is free, because its contents count
   // only with its valid flag or the spare count.
-  assign cpl_valid = head_show & !core_rst;
+  assign cpl_valid = head_show & core_ports_open;
   assign cpl_data = port_front ? head_data[1] : head_data[0];
   assign pop = cpl_valid & cpl_ready;
   assign front_valid = front ? head_valid[1] : head_valid[0];
@@ -569,11 +574,17 @@ module tme_unlink (
   assign queue_full = queue_count == 4'(SPARES + 2);
   assign queue_last = queue_count == 4'(SPARES + 1);
 
+  assign record_room_next = (take_write ? room_taken : room_kept) & (pop | !(queue_full | (queue_last & take)));
+
+  // The walks' arbiter takes a copy of its own, which stands by the arbiter rather than by
+  // the queue. It is inverted, so that synthesis cannot merge it with record_ready.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       record_ready <= 1'b0;
+      record_full <= 1'b1;
     end else begin
-      record_ready <= (take_write ? room_taken : room_kept) & (pop | !(queue_full | (queue_last & take)));
+      record_ready <= record_room_next;
+      record_full <= !record_room_next;
     end
   end
 

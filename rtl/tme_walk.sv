@@ -8,6 +8,7 @@ module tme_walk #(
   input  logic                       host_in_reset,
   input  logic                       scan_en,
   input  logic                       start_valid,
+  input  logic                       start_open,      // registered superset of start_valid
   input  logic [CTX_BITS-1:0]        start_ctx,
   input  logic [4:0]                 start_ticket,
   input  logic [8:0]                 start_list,
@@ -22,6 +23,7 @@ module tme_walk #(
   output logic [CTX_BITS-1:0]        done_ctx,
   output logic                       wk_rec_valid,
   input  logic                       wk_rec_ready,
+  input  logic                       wk_rec_room,     // copy of wk_rec_ready for the arbiter
   output logic [127:0]               wk_rec_cpl,
   output logic                       wk_rec_wr,
   output logic [56:0]                wk_rec_wr_addr,
@@ -31,7 +33,9 @@ module tme_walk #(
   output logic                       launch_valid,
   output logic                       port_read,       // a launch may come in this cycle
   output logic                       launch_again,    // the deciding walk steps on to b_next_slot with its own key
-  output logic [7:0]                 launch_slot,     // any other launch
+  output logic                       launch_head,
+  output logic [7:0]                 launch_head_slot,
+  output logic [7:0]                 launch_ready_slot,
   output logic [111:0]               launch_key,
   output logic                       e7_grant,
   output logic [7:0]                 e7_slot,
@@ -44,7 +48,7 @@ module tme_walk #(
   output logic [8:0]                 a_list,
   output logic [56:0]                a_addr,
   output logic                       a_at_tail,
-  input  logic [3:0]                 a_mask,
+  input  logic                       a_emptied,
   input  logic                       b_valid,
   input  logic [7:0]                 b_slot,
   input  logic                       b_owner_ok,
@@ -105,11 +109,18 @@ module tme_walk #(
   localparam logic [1:0] STATUS_NO_MATCH = 2'd1;
   localparam logic [1:0] STATUS_ERROR = 2'd2;
   localparam logic [1:0] WAKE_LINK = 2'd0;
+  localparam int MISS_BITS = CTX_BITS + 75;    // context, list, address, predecessor
   localparam logic [1:0] WAKE_DROP = 2'd1;
 
   // CONTEXTS
   logic [2:0]   ctx_state [WALK_CONTEXTS];
   logic [WALK_CONTEXTS-1:0] ctx_ready;
+  logic [WALK_CONTEXTS-1:0] ctx_plain;         // ready and not waiting for record room
+  logic [WALK_CONTEXTS-1:0] ctx_upper;         // ready, at or above the pointer
+  logic [WALK_CONTEXTS-1:0] ctx_upper_plain;
+  logic [WALK_CONTEXTS-1:0] ctx_reporting;
+  logic [WALK_CONTEXTS-1:0] ctx_missing;
+  logic [WALK_CONTEXTS-1:0] report_next;
   logic [WALK_CONTEXTS-1:0] ctx_writing;
   logic [111:0] ctx_key [WALK_CONTEXTS];
   logic [8:0]   ctx_list [WALK_CONTEXTS];
@@ -117,7 +128,6 @@ module tme_walk #(
   logic [56:0]  ctx_expected [WALK_CONTEXTS];
   logic         ctx_prev_valid [WALK_CONTEXTS];
   logic [7:0]   ctx_prev_slot [WALK_CONTEXTS];
-  logic [56:0]  ctx_prev_addr [WALK_CONTEXTS];
   logic [56:0]  ctx_head [WALK_CONTEXTS];
   logic [56:0]  ctx_tail [WALK_CONTEXTS];
   logic         ctx_at_tail [WALK_CONTEXTS];   // expected block is the tail
@@ -126,7 +136,6 @@ module tme_walk #(
   logic         ctx_head_valid [WALK_CONTEXTS];
   logic [1:0]   ctx_report_status [WALK_CONTEXTS];
   logic [1:0]   ctx_report_code [WALK_CONTEXTS];
-  logic         ctx_retry [WALK_CONTEXTS];     // step to be taken again for want of record room
   logic         ctx_failed [WALK_CONTEXTS];    // list marked failed while the walk runs
   logic         ctx_empty [WALK_CONTEXTS];     // list had no blocks at the start
 
@@ -152,10 +161,7 @@ module tme_walk #(
   logic         decide_prev_valid;
   logic [7:0]   decide_prev_slot;
   logic [56:0]  decide_prev_addr;
-  logic [56:0]  decide_write_addr;
   logic         decide_emptied;
-  logic [56:0]  a_prev_addr;
-  logic         a_emptied;
   logic [3:0]   decide_prev_mask;
   logic [56:0]  decide_head;
   logic [56:0]  decide_tail;
@@ -217,7 +223,7 @@ module tme_walk #(
   logic [7:0]               ready_slot;
   logic [CTX_BITS-1:0]      pointer;
   logic [CTX_BITS-1:0]      pointer_next;
-  logic [WALK_CONTEXTS-1:0] from_pointer;
+  logic [WALK_CONTEXTS-1:0] from_pointer_next;
   logic [WALK_CONTEXTS-1:0] ahead_of_deciding;
   logic                     deciding_first;
   logic                     use_deciding;
@@ -233,6 +239,7 @@ module tme_walk #(
 
   // ENDING
   logic [WALK_CONTEXTS-1:0] reporting;
+  logic                     report_any;
   logic [WALK_CONTEXTS-1:0] report_select;
   logic [1:0]               report_status_pick;
   logic [1:0]               report_code_pick;
@@ -252,6 +259,7 @@ module tme_walk #(
   logic [CTX_BITS-1:0]      done_pick;
   logic [WALK_CONTEXTS-1:0] missing;
   logic [WALK_CONTEXTS-1:0] miss_select;
+  logic [WALK_CONTEXTS*MISS_BITS-1:0] miss_fields;
   logic [CTX_BITS-1:0]      miss_pick;
   logic [8:0]               miss_list_pick;
   logic [56:0]              miss_addr_pick;
@@ -335,21 +343,10 @@ module tme_walk #(
      decide_head_valid, decide_dirty, decide_refreshed, decide_failed, b_is_tail} <= a_bundle;
   end
 
-  // With a match, the block empties exactly when it had one valid entry. That and the
-  // record's write address are settled in cycle A from the slot's mask, so that the address
-  // leaves for the unlink unit and the read engine from a register.
-  assign a_emptied = (a_mask != 4'd0) & ((a_mask & (a_mask - 4'd1)) == 4'd0);
-
-  always_comb begin
-    a_prev_addr = '0;
-    for (int c = 0; c < WALK_CONTEXTS; c++) begin
-      a_prev_addr = a_prev_addr | ({57{a_select[c]}} & ctx_prev_addr[c]);
-    end
-  end
-
+  // With a match, the block empties exactly when it had one valid entry. The cache's flag is
+  // registered in cycle A, so that the record's write address is selected from registers.
   always_ff @(posedge decide_clk) begin
     decide_emptied <= a_emptied;
-    decide_write_addr <= a_emptied ? a_prev_addr : a_addr;
   end
 
   assign hit = b_owner_ok & (b_next_nonzero | b_is_tail);
@@ -480,26 +477,25 @@ module tme_walk #(
   // ready, which comes late from the far side of the block, chooses between them. Only the
   // deciding context joins later still, so its launch is the last mux stage.
   // Lowest request at or above the pointer, else the lowest, one-hot
-  function automatic logic [WALK_CONTEXTS-1:0] round_robin(input logic [WALK_CONTEXTS-1:0] request);
-    logic [WALK_CONTEXTS-1:0] upper;
+  function automatic logic [WALK_CONTEXTS-1:0] round_robin(input logic [WALK_CONTEXTS-1:0] request,
+                                                           input logic [WALK_CONTEXTS-1:0] upper);
     logic [WALK_CONTEXTS-1:0] pool;
-    upper = request & from_pointer;
     pool = (|upper) ? upper : request;
     for (int c = 0; c < WALK_CONTEXTS; c++) begin
       round_robin[c] = pool[c] & !(|(pool & ((WALK_CONTEXTS'(1) << c) - WALK_CONTEXTS'(1))));
     end
   endfunction
 
-  // Slot of the lowest request, zero with none. A tree of two-way selects keeps the slot
-  // four selects from the requests, where the one-hot pick took eight levels more.
+  // Slot of the lowest request, any slot with none, because no launch then follows. A tree
+  // of two-way selects keeps the slot four selects from the requests, where the one-hot pick
+  // took eight levels more, and the slots themselves are not masked, so that each level waits
+  // only for its own select.
   function automatic logic [7:0] first_slot(input logic [WALK_CONTEXTS-1:0] request,
                                             input logic [WALK_CONTEXTS*8-1:0] slots);
     logic [WALK_CONTEXTS-1:0]   valid;
     logic [WALK_CONTEXTS*8-1:0] slot;
     valid = request;
-    for (int c = 0; c < WALK_CONTEXTS; c++) begin
-      slot[8*c +: 8] = {8{request[c]}} & slots[8*c +: 8];
-    end
+    slot = slots;
     for (int level = 1; level <= CTX_BITS; level++) begin
       for (int c = 0; c < (WALK_CONTEXTS >> level); c++) begin
         slot[8*c +: 8] = valid[2*c] ? slot[16*c +: 8] : slot[16*c + 8 +: 8];
@@ -516,29 +512,39 @@ module tme_walk #(
     end
   endfunction
 
-  always_comb begin
+  // Contexts ahead of a given one in round-robin order from the pointer
+  function automatic logic [WALK_CONTEXTS-1:0] ahead(input logic [CTX_BITS-1:0] from,
+                                                     input logic [CTX_BITS-1:0] index);
     for (int c = 0; c < WALK_CONTEXTS; c++) begin
-      ready_all[c] = ctx_ready[c];
-      ready_plain[c] = ready_all[c] & !ctx_retry[c];
-    end
-  end
-
-  assign select_all = round_robin(ready_all);
-  assign select_plain = round_robin(ready_plain);
-
-  // Contexts ahead of the deciding one in round-robin order from the pointer
-  always_comb begin
-    for (int c = 0; c < WALK_CONTEXTS; c++) begin
-      if (pointer <= b_ctx) begin
-        ahead_of_deciding[c] = (CTX_BITS'(c) >= pointer) & (CTX_BITS'(c) < b_ctx);
+      if (from <= index) begin
+        ahead[c] = (CTX_BITS'(c) >= from) & (CTX_BITS'(c) < index);
       end else begin
-        ahead_of_deciding[c] = (CTX_BITS'(c) >= pointer) | (CTX_BITS'(c) < b_ctx);
+        ahead[c] = (CTX_BITS'(c) >= from) | (CTX_BITS'(c) < index);
       end
     end
+  endfunction
+
+  // The ready contexts at or above the pointer have flags of their own, and the contexts
+  // ahead of the deciding one are worked out a cycle early from the context in cycle A, so
+  // that the picks start from flops.
+  assign ready_all = ctx_ready;
+  assign ready_plain = ctx_plain;
+  assign upper_all = ctx_upper;
+  assign upper_plain = ctx_upper_plain;
+
+  assign select_all = round_robin(ready_all, upper_all);
+  assign select_plain = round_robin(ready_plain, upper_plain);
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      ahead_of_deciding <= ahead('0, a_ctx);
+    end else begin
+      ahead_of_deciding <= ahead(pointer_next, a_ctx);
+    end
   end
 
   always_comb begin
-    if (wk_rec_ready) begin
+    if (wk_rec_room) begin
       ready_select = select_all;
       any_ready = |ready_all;
       deciding_first = !(|(ready_all & ahead_of_deciding));
@@ -552,11 +558,9 @@ module tme_walk #(
   assign ready_pick = encode(ready_select);
 
   // The launched slot takes the same pick without the one-hot select.
-  assign upper_all = ready_all & from_pointer;
-  assign upper_plain = ready_plain & from_pointer;
   assign slot_all = (|upper_all) ? first_slot(upper_all, hold_cur_slot) : first_slot(ready_all, hold_cur_slot);
   assign slot_plain = (|upper_plain) ? first_slot(upper_plain, hold_cur_slot) : first_slot(ready_plain, hold_cur_slot);
-  assign ready_slot = wk_rec_ready ? slot_all : slot_plain;
+  assign ready_slot = wk_rec_room ? slot_all : slot_plain;
 
   assign use_deciding = relaunch & deciding_first;
 
@@ -584,9 +588,11 @@ module tme_walk #(
     end
   end
 
-  assign launch_slot = head_launch ? head_launch_slot : ready_slot;
+  assign launch_head = head_launch;
+  assign launch_head_slot = head_launch_slot;
+  assign launch_ready_slot = ready_slot;
 
-  // The pointer is kept as a mask of the contexts at or above it as well.
+  // The contexts at or above the pointer go into the ready flags.
   always_comb begin
     pointer_next = pointer;
     if (grant_deciding) begin
@@ -596,13 +602,13 @@ module tme_walk #(
     end
   end
 
+  assign from_pointer_next = '1 << pointer_next;
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
       pointer <= '0;
-      from_pointer <= '1;
     end else begin
       pointer <= pointer_next;
-      from_pointer <= '1 << pointer_next;
     end
   end
 
@@ -640,10 +646,10 @@ module tme_walk #(
   // RECORDS
   always_comb begin
     for (int c = 0; c < WALK_CONTEXTS; c++) begin
-      reporting[c] = ctx_state[c] == REPORT;
+      reporting[c] = ctx_reporting[c];
       writing[c] = ctx_writing[c] & !(ls_wr_valid & write_owner[c]);
       finishing[c] = (ctx_state[c] == DONE) & !(e7_valid & (e7_ctx == CTX_BITS'(c)));
-      missing[c] = (ctx_state[c] == MISS) & !ctx_failed[c] & !ctx_empty[c];
+      missing[c] = ctx_missing[c] & !ctx_failed[c] & !ctx_empty[c];
     end
   end
 
@@ -673,25 +679,47 @@ module tme_walk #(
     end
   end
 
-  // One-hot miss pick for the request fields
+  // Miss pick, the lowest missing context. The request fields take a tree of two-way
+  // selects as the launched slot does, and the one-hot select only moves the states.
+  function automatic logic [MISS_BITS-1:0] first_miss(input logic [WALK_CONTEXTS-1:0] request,
+                                                      input logic [WALK_CONTEXTS*MISS_BITS-1:0] fields);
+    logic [WALK_CONTEXTS-1:0]           valid;
+    logic [WALK_CONTEXTS*MISS_BITS-1:0] field;
+    valid = request;
+    field = fields;
+    for (int level = 1; level <= CTX_BITS; level++) begin
+      for (int c = 0; c < (WALK_CONTEXTS >> level); c++) begin
+        field[MISS_BITS*c +: MISS_BITS] = valid[2*c] ? field[2*MISS_BITS*c +: MISS_BITS]
+                                                     : field[2*MISS_BITS*c + MISS_BITS +: MISS_BITS];
+        valid[c] = valid[2*c] | valid[2*c + 1];
+      end
+    end
+    first_miss = field[MISS_BITS-1:0];
+  endfunction
+
   always_comb begin
-    miss_list_pick = '0;
-    miss_addr_pick = '0;
-    miss_pred_valid_pick = 1'b0;
-    miss_pred_slot_pick = '0;
     for (int c = 0; c < WALK_CONTEXTS; c++) begin
       miss_select[c] = missing[c] & !(|(missing & ((WALK_CONTEXTS'(1) << c) - WALK_CONTEXTS'(1))));
-      miss_list_pick = miss_list_pick | ({9{miss_select[c]}} & ctx_list[c]);
-      miss_addr_pick = miss_addr_pick | ({57{miss_select[c]}} & ctx_expected[c]);
-      miss_pred_valid_pick = miss_pred_valid_pick | (miss_select[c] & ctx_prev_valid[c]);
-      miss_pred_slot_pick = miss_pred_slot_pick | ({8{miss_select[c]}} & ctx_prev_slot[c]);
+      miss_fields[MISS_BITS*c +: MISS_BITS] = {CTX_BITS'(c), ctx_list[c], ctx_expected[c], ctx_prev_valid[c],
+                                               ctx_prev_slot[c]};
     end
   end
 
-  assign miss_pick = encode(miss_select);
+  assign {miss_pick, miss_list_pick, miss_addr_pick, miss_pred_valid_pick, miss_pred_slot_pick} =
+    first_miss(missing, miss_fields);
 
-  assign wk_rec_valid = b_record | (|reporting);
-  assign report_accept = !b_record & (|reporting) & wk_rec_ready;
+  // Whether any context reports is registered as well, because the unlink unit takes the
+  // record by wk_rec_valid far away.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      report_any <= 1'b0;
+    end else begin
+      report_any <= |report_next;
+    end
+  end
+
+  assign wk_rec_valid = b_record | report_any;
+  assign report_accept = !b_record & report_any & wk_rec_ready;
 
   always_comb begin
     if (b_record) begin
@@ -714,7 +742,7 @@ module tme_walk #(
   end
 
   assign wk_rec_wr = b_record & needs_write;
-  assign wk_rec_wr_addr = decide_write_addr;
+  assign wk_rec_wr_addr = decide_emptied ? decide_prev_addr : decide_expected;
   assign wk_rec_wr_link = {b_next_addr, 3'd0, emptied ? decide_prev_mask : new_mask};
   assign wk_rec_wr_slot = emptied ? decide_prev_slot : b_slot;
   assign wk_rec_wr_list = decide_list;
@@ -813,6 +841,7 @@ module tme_walk #(
   // by the idle state, which is known early, rather than by the start itself.
   for (genvar c = 0; c < WALK_CONTEXTS; c++) begin : g_ctx
     logic         load;
+    logic         load_open;
     logic         step_done;
     logic         woken;
     logic         aborted;
@@ -837,17 +866,27 @@ module tme_walk #(
     logic         dirty;
     logic         report_error;
     logic [1:0]   report_code;
-    logic         retry;
+    logic         retry;         // step to be taken again for want of record room
     logic         refreshed;
     logic         failed;
     logic         empty;
     logic         idle;
     logic [2:0]   state_next;
+    logic         retry_next;
     logic         ready_flag;
+    logic         plain_flag;
+    logic         upper_flag;
+    logic         upper_plain_flag;
+    logic         report_flag;
+    logic         miss_flag;
     logic         write_flag;
 
     assign load = start_valid & (start_ctx == CTX_BITS'(c));
     assign idle = state == IDLE;
+
+    // The gates open on the registered start, whose kind comes late from the park macro. An
+    // idle context that takes the fields of a configuration packet ignores them.
+    assign load_open = start_open & idle & (start_ctx == CTX_BITS'(c));
     assign step_done = commit & (b_ctx == CTX_BITS'(c));
     assign woken = wake_valid & (wake_ctx == CTX_BITS'(c));
     assign aborted = host_in_reset & (((state == MISS) & !empty) | (state == WAIT)) & !woken;
@@ -910,27 +949,32 @@ module tme_walk #(
       endcase
     end
 
-    // Ready and state-write flags are kept as flops of their own, because the picks over all
-    // contexts start from them.
+    assign retry_next = (cancel & (b_ctx == CTX_BITS'(c))) | (retry & !(grant_ready & ready_select[c]));
+    assign report_next[c] = state_next == REPORT;
+
+    // State flags are kept as flops of their own, because the picks over all contexts
+    // start from them.
     always_ff @(posedge clk) begin
       if (core_rst) begin
         state <= IDLE;
         ready_flag <= 1'b0;
+        plain_flag <= 1'b0;
+        upper_flag <= 1'b0;
+        upper_plain_flag <= 1'b0;
+        report_flag <= 1'b0;
+        miss_flag <= 1'b0;
         write_flag <= 1'b0;
+        retry <= 1'b0;
       end else begin
         state <= state_next;
         ready_flag <= state_next == READY;
+        plain_flag <= (state_next == READY) & !retry_next;
+        upper_flag <= (state_next == READY) & from_pointer_next[c];
+        upper_plain_flag <= (state_next == READY) & !retry_next & from_pointer_next[c];
+        report_flag <= report_next[c];
+        miss_flag <= state_next == MISS;
         write_flag <= state_next == STATE_WRITE;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (core_rst) begin
-        retry <= 1'b0;
-      end else if (cancel && b_ctx == CTX_BITS'(c)) begin
-        retry <= 1'b1;
-      end else if (grant_ready && ready_select[c]) begin
-        retry <= 1'b0;
+        retry <= retry_next;
       end
     end
 
@@ -978,7 +1022,7 @@ module tme_walk #(
     // START FIELDS
     tme_icg u_start_icg (
       .clk         (clk),
-      .enable      (load),
+      .enable      (load_open),
       .test_enable (scan_en),
       .gated_clk   (start_clk)
     );
@@ -993,7 +1037,7 @@ module tme_walk #(
     // STEP FIELDS
     tme_icg u_step_icg (
       .clk         (clk),
-      .enable      (load | step_done),
+      .enable      (load_open | step_done),
       .test_enable (scan_en),
       .gated_clk   (step_clk)
     );
@@ -1021,6 +1065,11 @@ module tme_walk #(
 
     assign ctx_state[c] = state;
     assign ctx_ready[c] = ready_flag;
+    assign ctx_plain[c] = plain_flag;
+    assign ctx_upper[c] = upper_flag;
+    assign ctx_upper_plain[c] = upper_plain_flag;
+    assign ctx_reporting[c] = report_flag;
+    assign ctx_missing[c] = miss_flag;
     assign ctx_writing[c] = write_flag;
     assign ctx_key[c] = key;
     assign ctx_list[c] = list;
@@ -1028,7 +1077,6 @@ module tme_walk #(
     assign ctx_expected[c] = expected;
     assign ctx_prev_valid[c] = prev_valid;
     assign ctx_prev_slot[c] = prev_slot;
-    assign ctx_prev_addr[c] = prev_addr;
     assign ctx_head[c] = head;
     assign ctx_tail[c] = tail;
     assign ctx_at_tail[c] = at_tail;
@@ -1037,7 +1085,6 @@ module tme_walk #(
     assign ctx_head_valid[c] = head_valid;
     assign ctx_report_status[c] = report_error ? STATUS_ERROR : STATUS_NO_MATCH;
     assign ctx_report_code[c] = report_code;
-    assign ctx_retry[c] = retry;
     assign ctx_failed[c] = failed;
     assign ctx_empty[c] = empty;
     assign ctx_bundle[c] = {list, ticket, key[63:0], expected, prev_valid, prev_slot, prev_addr, prev_mask, head, tail,

@@ -62,7 +62,7 @@ reason = "every link-word write uses ID 0 and responses come back in order, so t
 scheme = "reset"
 from = ["rst_n", "aresetn"]
 modes = ["func"]
-reason = "each reset input reaches only its two-flop reset bridge"
+reason = "each reset input reaches only the two two-flop chains of its reset bridge, one for the domain reset and one for the handshake outputs"
 
 [[crossing]]
 scheme = "other"
