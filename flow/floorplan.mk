@@ -1,9 +1,9 @@
 # OUTLINE
-# The die is the 2:1 bounding box of the L, whose notch our own script cuts out. Synthesised cells (17,343 um2) and
-# macros (18,878 um2) fill 52% of the L's core at W = 416.7 um. W is rounded up to 420, so that W/3 and W/4 fall on
-# whole microns, which leaves 51.2%.
-export DIE_AREA = 0 0 420 210
-export CORE_AREA = 2.16 2.16 417.84 207.84
+# The die is the 2:1 bounding box of the L, whose notch our own script cuts out. Synthesised cells (19,092 um2) and
+# macros (18,878 um2) fill 52% of the L's core at W = 426.4 um. W is taken as 426, the nearest multiple of 6, so that
+# W/3 and W/4 fall on half microns, which gives 52.1%.
+export DIE_AREA = 0 0 426 213
+export CORE_AREA = 2.16 2.16 423.84 210.84
 export START_UTILIZATION = 52
 
 # HOOKS
