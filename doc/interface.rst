@@ -44,11 +44,11 @@ Arrival and completion ports are on ``clk``. AXI ports are on ``aclk``. Every ha
    * - ``scan_in``
      - in
      - 16
-     - Scan chain inputs
+     - Scan chain inputs. Bits 0 to 14 feed chains on ``clk`` and bit 15 the chain on ``aclk``, and each is timed against its chain's clock.
    * - ``scan_out``
      - out
      - 16
-     - Scan chain outputs (low in the RTL, driven by the chains after stitching)
+     - Scan chain outputs (low in the RTL, driven by the chains after stitching), on the clocks of the matching inputs
 
 .. list-table:: Arrival stream (``clk``)
    :header-rows: 1
