@@ -149,7 +149,7 @@ The read engine owns 32 read tags, which are the AXI read IDs. Each outstanding 
      - 1
      - The read was issued before a write of its block was accepted, so its data is dropped
 
-A walk that misses asks for its expected block. The read engine takes one request a cycle, a walk's own read ahead of read-ahead, and searches the table for the block address, whatever the list. The search result is registered and acted on in the next cycle, together with a compare against the row allocated in the search cycle. If a read is outstanding, the walk waits for it, and no second read of the block is issued. An own read whose block already has a waiting walk stays in the request register until that read has finished. Otherwise a free tag is taken and a read issued. A read is held back while the unlink unit holds a write of the same block's link word, queued or issued. That comparison is made in the cycle after the read is picked as the next request, and its result is registered before the request goes to the host side. A write accepted after the comparison holds the read back as well, and a write accepted in the cycle in which the read goes out marks the read blocking. A read-ahead that is held back is not issued. In the other direction, the unlink unit holds a link-word write back while a read of the same block is issued and not yet returned, and that read is marked blocking, so its data is dropped on return, head reads included. Reads and writes of one block therefore never overlap on the AXI master, and a copy read before a write is never filled.
+A walk that misses asks for its expected block. The walks' request register stands among the contexts, and the read engine registers the request again before its search, so a walk's own read reaches the search two cycles after the context enters its miss state. The read engine takes one request a cycle, a walk's own read ahead of read-ahead, and searches the table for the block address, whatever the list. The search result is registered and acted on in the next cycle, together with a compare against the row allocated in the search cycle. If a read is outstanding, the walk waits for it, and no second read of the block is issued. An own read whose block already has a waiting walk stays in the request register until that read has finished. Otherwise a free tag is taken and a read issued. A read is held back while the unlink unit holds a write of the same block's link word, queued or issued. That comparison is made in the cycle after the read is picked as the next request, and its result is registered before the request goes to the host side. A write accepted after the comparison holds the read back as well, and a write accepted in the cycle in which the read goes out marks the read blocking. A read-ahead that is held back is not issued. In the other direction, the unlink unit holds a link-word write back while a read of the same block is issued and not yet returned, and that read is marked blocking, so its data is dropped on return, head reads included. Reads and writes of one block therefore never overlap on the AXI master, and a copy read before a write is never filled.
 
 Read-ahead chases next pointers. When a walk steps onto a block whose next pointer is not zero, whose ``next_valid`` is clear and whose successor has no outstanding read, a read of the successor is issued at depth 1 if a tag is free. When a read-ahead block of depth below 4 is filled and a walk on its list is still running, its own successor is read at the next depth. The read engine holds one read-ahead request at a time, and a request that finds that register busy is dropped, so a successor can go unread until a walk misses on it. A walk therefore runs up to four blocks ahead. Read-ahead never takes the last four free tags. A walk's own read that still finds none, because more than four walks miss at once, waits in the request register until a tag is freed.
 
@@ -162,7 +162,7 @@ Either way a waiting context is woken. After a link it steps onto the new slot. 
 
 A walk decides on a read-ahead from ``next_valid`` of its slot as read in cycle A, and the request reaches the table one cycle after cycle B at the earliest. A fill linked behind the slot in cycle A is passed to the decision, and one in cycle B is dropped by the fill guard (Fill). A read of the block that is linked later has left the table by the time of the search, so without a further rule the block is read a second time while it is cached, which returned a receive handle twice (see Counterexamples). The request register therefore drops a read-ahead when a block is linked behind its predecessor, and a read-ahead whose block is linked in its search cycle gets its link-allowed flag clear and no tag. In the decision cycle the row is still in the table, so no check is needed there. A walk's own read keeps its flag in the same case, because the walk waits for it and steps onto the newer copy, so it costs one read. A read-ahead therefore never reads a block that is cached behind its predecessor.
 
-A read that returns an error response is dropped, and a waiting context ends with error code 2. While the host side is in reset, no read is issued, every outstanding read is forgotten and waiting contexts end with error code 3. A block that is already staged when ``host_in_reset`` rises is still filled in that first cycle and wakes its walk, because both of its rows have left the reorder buffer. The fill request therefore comes from the staging register alone, and the host reset does not reach the slot-port arbiter.
+A read that returns an error response is dropped, and a waiting context ends with error code 2. While the host side is in reset, no read is issued, every outstanding read is forgotten and waiting contexts end with error code 3. A block that is already staged when ``host_in_reset`` rises is still filled in that first cycle and wakes its walk, because both of its rows have left the reorder buffer. The fill request therefore comes from a register alone, a copy of the staging state kept for the slot-port arbiter, and the host reset does not reach the arbiter.
 
 Fill
 ~~~~
@@ -233,9 +233,9 @@ Writes go to the host side in order, at most 32 outstanding. The unit keeps the 
 * unpins the slot, unless a later outstanding write has the same slot,
 * on an error response, marks the write's list failed (sent to ingress).
 
-On a host reset it marks failed the list of every outstanding write, one per cycle, unpins every slot and empties its table. It answers the read engine's question whether a write of a given block is outstanding, by comparing against all 32 rows. In the other direction, the block of each accepted write is compared with the read engine's issued reads in the cycle after acceptance. A write that finds one is not sent to the host side until those reads have returned, and those reads are marked blocking and dropped. The result of the comparison is registered in the read engine and reaches the write table a cycle later, and a write request loaded in the cycle of the comparison waits for it before it is sent. Reads that are not yet issued cannot overtake the write, because the first check holds them.
+On a host reset it marks failed the list of every outstanding write, one per cycle, unpins every slot and empties its table. It answers the read engine's question whether a write of a given block is outstanding, by comparing against all 32 rows. A row that is being written from the accept registers is compared by the read engine instead, against its own copy of the accepted block address, so that the select between the walk's and the configuration record's address stays off that path. In the other direction, the block of each accepted write is compared with the read engine's issued reads in the cycle after acceptance. A write that finds one is not sent to the host side until those reads have returned, and those reads are marked blocking and dropped. The result of the comparison is registered in the read engine and reaches the write table a cycle later, and a write request loaded in the cycle of the comparison waits for it before it is sent. Reads that are not yet issued cannot overtake the write, because the first check holds them.
 
-Completions go through an eight-entry queue, made of two output registers and six entries behind them. The output registers take turns at the ``cpl_`` port, which the front one drives through a two-way select. A pop moves only the select and the flags, and the popped register is refilled in the next cycle, from the oldest entry or from the record taken in that cycle, while the other register is shown. The queue therefore still gives a completion in every cycle, and ``cpl_ready`` never selects data. A done completion waits in the queue until every write issued before it, its own included, has been answered. Whether the next front completion waits is worked out from registered fields for both outcomes of ``cpl_ready``, which picks one at the end. A walk that finds the queue full in cycle B gives up its step and launches it again once a place is free, so that it leaves the slot port to the other walks meanwhile.
+Completions go through an eight-entry queue, made of two output registers and six entries behind them. The output registers take turns at the ``cpl_`` port, which the front one drives through a two-way select. A pop moves only the select and the flags, and the popped register is refilled in the next cycle, from the oldest entry or from the record taken in that cycle, while the other register is shown. The queue therefore still gives a completion in every cycle, and ``cpl_ready`` never selects data. A done completion waits in the queue until every write issued before it, its own included, has been answered. The wait is checked against the registered oldest row of the write table, so a done completion can leave one cycle after the response it waited for, and the queue takes nothing from the responses of the same cycle. Whether the next front completion waits is worked out from registered fields for both outcomes of ``cpl_ready``, which picks one at the end. The unlink unit's ready to the walks is registered and promises one place in the queue, the write table and the link store. It does not count a pop of the same cycle, so that ``cpl_ready`` reaches only the queue's own flags, and it falls a cycle early when the queue fills. A walk that finds the queue full in cycle B gives up its step and launches it again once a place is free, so that it leaves the slot port to the other walks meanwhile.
 
 Link words of writes that have not yet gone to the host side wait in a four-entry store, and the write table keeps only list, slot, pin flag and block address. A record's write is counted in the table from the cycle in which the record is taken, and its row and link word are written from registers in the next cycle. Those accept registers take the address and link word of the walk's record and of the configuration record alike, and the record is picked after them, because the walks' valid arrives late and the registers stand far from the walks. The hazard comparison and the response handling take those registers in that cycle. A response unpins its slot two cycles later, after the search for a later write of the same slot, and a pin always wins over an unpin in the same cycle.
 
@@ -672,7 +672,7 @@ Each clock enters on the north edge. The ``clk`` trunk runs on M6 and M7 to the 
 
 The RTL has 129 clock gates, with 39 to 520 registers each. Built as single gates, their own subtrees made the gated registers up to 240 ps later than the free ones (pass-1). After global placement each gate is therefore copied once for every cluster of at most 24 of its registers within 45 um (width and height together), cut by halving along the longer side, so that each copy is a leaf of the register tree. The enable is checked against the copy's own clock edge, so the enable wire to a copy counts in full, about 1.6 ps for every micron once the resizer has buffered it. Each copy is therefore placed on the line from its gate towards its cluster's centre, no farther from the gate than (slack - 40 ps) / 1.6 ps per um, where the slack is the gate's enable slack with placement parasitics before copying. The clock tree covers the rest of the way. A gate with less than 40 ps keeps no copies. On the frozen RTL a cut by count alone gave 976 gates from 130 (pass-3), and a fifth of those copies spread over more than 60 um, so the tree split them again. With the 45 um bound, the placement of pass-6 gives 1,752 copies.
 
-A late enable holds a gate's copies near its enable logic and far from its registers (pass-4). The gates of the write request, the list-state write and the read return therefore open on registered conditions that cover every load, and the late signal (the write request's send, ``ls_wr_ready``, ``rd_done_valid``) selects between new and old data at the registers. The list-state write register, the skid buffer entries and the completion queue take new data in every cycle in which the register or entry is free, because their contents count only while they are valid. The completion queue needs no such select, because a register that ``cpl_ready`` pops is refilled only in the next cycle. The start and step gates of a walk context open on the registered start of any item for that context while it is idle, because whether the item is an arrival comes from the park macro's read. An idle context that takes the fields of a configuration packet ignores them.
+A late enable holds a gate's copies near its enable logic and far from its registers (pass-4). The gates of the write request, the list-state write and the read return therefore open on registered conditions that cover every load, and the late signal (the write request's send, ``ls_wr_ready``, ``rd_done_valid``) selects between new and old data at the registers. The list-state write register, the skid buffer entries and the completion queue take new data in every cycle in which the register or entry is free, because their contents count only while they are valid. The completion queue needs no such select, because a register that ``cpl_ready`` pops is refilled only in the next cycle. The start and step gates of a walk context open on the registered start of any item for that context while it is idle, because whether the item is an arrival comes from the park macro's read. An idle context that takes the fields of a configuration packet ignores them. Each context's fields are spread over the whole context array, bit by bit, so the copies of its step gate are too. The step gate's enable therefore takes a registered one-hot of the context in cycle B and the step's commit term, which uses the walks' own copy of the unlink unit's ready, rather than the decoded commit that feeds the rest of the block.
 
 Our own script builds the tree before the flow's tree builder runs, which is then given only the two root nets. The root buffer stays at the clock pin. Every register sits one cell below a tap: a clock gate (ICGx8DC) or, for free registers, a BUFx12f for each cluster of at most 24 within 60 um, two cells within 3 ps of each other at both corners. Each macro clock pin gets a BUFx12f of its own on the register tree. Taps are capped at 40 fF, and above them a binary H-tree sized by load runs down to 45 um boxes. An INVx13 drives every load up to 40 fF and a BUFx24 only heavier ones, because a BUFx24 node cost 42 to 49 ps against 22 to 32 ps for an INVx13 at the same load. Each node stands in the middle of its children, because the middle of the east half's box is the notch's corner, around which the trunk's wires went. Branches longer than 80 um get repeaters at the same points in every branch of a level. The driver of each group of taps is a buffer or an inverter, whichever keeps the taps' clock true, so taps stay buffers. With global-route parasitics on pass-3, the top level's wire ran 350 um with its detours and the far inverter's input switched in 246 ps. A gate whose copies are held near its enable logic drives a BUFx12f at each cluster, with a BUFx12f every 100 um on the way, so its registers arrive later by the gate's own delay and those repeaters. Once the tree stands, each group driver and then each leaf driver whose latest register is more than 38 ps early gets up to three BUFx4f in front of it, towards the latest register of its clock, and macro clock pins are kept 20 ps earlier than the registers. The tree's cells are dont_touch, and their supplies are connected before that is set, because ``global_connect`` skips dont_touch cells.
 

@@ -93,6 +93,16 @@ module tme_readeng #(
   logic [TAGS-1:0]     row_pred_valid;
   logic [2:0]          row_depth [TAGS];
 
+  // OWN READ REQUESTS
+  logic                own_valid;
+  logic [CTX_BITS-1:0] own_ctx;
+  logic [8:0]          own_list;
+  logic [56:0]         own_addr;
+  logic                own_pred_valid;
+  logic [7:0]          own_pred_slot;
+  logic                own_load;
+  logic                own_clk;
+
   // READ-AHEAD REQUESTS
   logic       forward_valid;  // from a walk step
   logic [8:0] forward_list;
@@ -119,10 +129,10 @@ module tme_readeng #(
   logic                search_pred_valid;
   logic [7:0]          search_pred_slot;
   logic [2:0]          search_depth;
-  logic                pick_miss;
+  logic                pick_own;
   logic                pick_chase;
   logic                pick_forward;
-  logic [TAGS-1:0]     miss_found;
+  logic [TAGS-1:0]     own_found;
   logic [TAGS-1:0]     chase_found;
   logic [TAGS-1:0]     forward_found;
   logic [TAGS-1:0]     search_found;
@@ -166,6 +176,7 @@ module tme_readeng #(
   logic       candidate_valid;
   logic       candidate_checked;
   logic       candidate_hazard;
+  logic       accept_same;      // the accept registers hold the candidate's block
   logic [4:0] candidate_row;
   logic [4:0] issue_pointer;
   logic       issue_take;
@@ -183,6 +194,7 @@ module tme_readeng #(
 
   // FILL STAGING
   logic [1:0]      stage;
+  logic            fill_idle;        // inverted copy of stage == STAGE_FULL for the slot-port arbiter
   logic [4:0]      stage_row;
   logic [TAGS-1:0] stage_select;
   logic [56:0]     stage_addr;
@@ -223,6 +235,35 @@ module tme_readeng #(
     finish_row_match = (stage == STAGE_FULL) ? (stage_row == row) : (returned_tag == row);
   endfunction
 
+  // OWN READ REQUESTS
+  // The walks' request register stands among the contexts, so a walk's own read is registered
+  // again here before the search.
+  assign miss_ready = !own_valid | decide_free;
+  assign own_load = miss_valid & miss_ready & !host_in_reset;
+
+  always_ff @(posedge clk) begin
+    if (core_rst || host_in_reset) begin
+      own_valid <= 1'b0;
+    end else if (miss_ready) begin
+      own_valid <= miss_valid;
+    end
+  end
+
+  tme_icg u_own_icg (
+    .clk         (clk),
+    .enable      (own_load),
+    .test_enable (scan_en),
+    .gated_clk   (own_clk)
+  );
+
+  always_ff @(posedge own_clk) begin
+    own_ctx <= miss_ctx;
+    own_list <= miss_list;
+    own_addr <= miss_addr;
+    own_pred_valid <= miss_pred_valid;
+    own_pred_slot <= miss_pred_slot;
+  end
+
   // READ-AHEAD REQUESTS
   // A waiting read-ahead is dropped when its predecessor or its list changes, and when a
   // block is linked behind its predecessor. That block is the one it would read, and its row
@@ -250,7 +291,9 @@ module tme_readeng #(
     end
   end
 
-  assign forward_load = ahead_valid & (!forward_valid | take_forward);
+  // The walk's request leaves out a list marked failed in this cycle, so that the compare is
+  // made here, by the gate, rather than in the walks.
+  assign forward_load = ahead_valid & !(fail_valid & (fail_list == ahead_list)) & (!forward_valid | take_forward);
 
   tme_icg u_forward_icg (
     .clk         (clk),
@@ -281,17 +324,16 @@ module tme_readeng #(
 
   // SEARCH
   // Block address alone, a walk's own read first
-  assign search_valid = miss_valid | chase_valid | forward_valid;
-  assign take_chase = chase_valid & !miss_valid & decide_free;
-  assign take_forward = forward_valid & !miss_valid & !chase_valid & decide_free;
-  assign miss_ready = decide_free;
+  assign search_valid = own_valid | chase_valid | forward_valid;
+  assign take_chase = chase_valid & !own_valid & decide_free;
+  assign take_forward = forward_valid & !own_valid & !chase_valid & decide_free;
 
   always_comb begin
-    if (miss_valid) begin
-      search_list = miss_list;
-      search_addr = miss_addr;
-      search_pred_valid = miss_pred_valid;
-      search_pred_slot = miss_pred_slot;
+    if (own_valid) begin
+      search_list = own_list;
+      search_addr = own_addr;
+      search_pred_valid = own_pred_valid;
+      search_pred_slot = own_pred_slot;
       search_depth = 3'd0;
     end else if (chase_valid) begin
       search_list = chase_list;
@@ -313,15 +355,15 @@ module tme_readeng #(
   // shares comparators that feed a mux and would put the mux back in front of them. The
   // row allocated in this cycle is not in the table yet, so its compare is registered
   // apart and joins the result in the decision.
-  assign pick_miss = miss_valid;
-  assign pick_chase = !miss_valid & chase_valid;
-  assign pick_forward = !miss_valid & !chase_valid;
-  assign miss_found = table_found(miss_addr);
+  assign pick_own = own_valid;
+  assign pick_chase = !own_valid & chase_valid;
+  assign pick_forward = !own_valid & !chase_valid;
+  assign own_found = table_found(own_addr);
   assign chase_found = table_found(chase_addr);
   assign forward_found = table_found(forward_addr);
-  assign search_found = ({TAGS{pick_miss}} & miss_found) | ({TAGS{pick_chase}} & chase_found)
+  assign search_found = ({TAGS{pick_own}} & own_found) | ({TAGS{pick_chase}} & chase_found)
                       | ({TAGS{pick_forward}} & forward_found);
-  assign search_same = (pick_miss & (decide_addr == miss_addr)) | (pick_chase & (decide_addr == chase_addr))
+  assign search_same = (pick_own & (decide_addr == own_addr)) | (pick_chase & (decide_addr == chase_addr))
                      | (pick_forward & (decide_addr == forward_addr));
 
   // DECISION
@@ -343,8 +385,8 @@ module tme_readeng #(
   );
 
   always_ff @(posedge decide_clk) begin
-    decide_own <= miss_valid;
-    decide_ctx <= miss_ctx;
+    decide_own <= own_valid;
+    decide_ctx <= own_ctx;
     decide_list <= search_list;
     decide_addr <= search_addr;
     decide_pred_valid <= search_pred_valid;
@@ -439,7 +481,7 @@ module tme_readeng #(
     end
   end
 
-  assign written_now = accept_valid & issue_take & (rd_req_addr == accept_addr);
+  assign written_now = accept_same & issue_take;
   assign write_hold = |(row_valid & row_blocking);
 
   always_ff @(posedge clk) begin
@@ -569,10 +611,14 @@ module tme_readeng #(
     end
   end
 
+  // The unlink unit compares its table rows, and the row in its accept registers is compared
+  // here against the copy of the accept address.
+  assign accept_same = accept_valid & (accept_addr == rd_req_addr);
+
   always_ff @(posedge clk) begin
     if (!candidate_checked) begin
-      candidate_hazard <= hazard;
-    end else if (accept_valid && accept_addr == rd_req_addr) begin
+      candidate_hazard <= hazard | accept_same;
+    end else if (accept_same) begin
       candidate_hazard <= 1'b1;
     end
   end
@@ -625,6 +671,17 @@ module tme_readeng #(
   assign done_drop = returned_error | (|(returned_select & (row_blocking | ~row_link_allowed)));
   assign rf_re = (take_done & !done_drop) | (stage == STAGE_FIRST);
   assign rf_raddr = (stage == STAGE_FIRST) ? {stage_row, 1'b1} : {returned_tag, 1'b0};
+
+  // The fill request goes to the slot-port arbiter from a flop of its own, which stands by the
+  // arbiter rather than by the staging register. It is inverted, so that synthesis cannot merge
+  // it with the state flop of the recoded staging machine.
+  always_ff @(posedge clk) begin
+    if (core_rst || host_in_reset) begin
+      fill_idle <= 1'b1;
+    end else begin
+      fill_idle <= !((stage == STAGE_SECOND) | ((stage == STAGE_FULL) & !fill_grant));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_rst || host_in_reset) begin
@@ -695,11 +752,11 @@ module tme_readeng #(
 
   // FILL
   // A fill whose predecessor is being decided on in this very cycle is dropped, because
-  // the decision may free or relink that slot. The request comes from the stage register
+  // the decision may free or relink that slot. The request comes from a register
   // alone, so that the host reset stays off the slot-port arbiter. A block staged when the
   // host side enters reset is still filled in that first cycle, because its data has already
   // left the reorder buffer.
-  assign fill_req = stage == STAGE_FULL;
+  assign fill_req = !fill_idle;
   assign fill_list = stage_list;
   assign fill_addr = stage_addr;
   assign fill_pred_valid = stage_pred_valid;

@@ -7,7 +7,7 @@ module tme_unlink (
   input  logic         scan_en,
   input  logic         wk_rec_valid,
   output logic         wk_rec_ready,
-  output logic         wk_rec_room,     // equal to wk_rec_ready, for the slot-port arbiter alone
+  output logic         wk_rec_room,     // equal to wk_rec_ready, for the walks' arbiter and step commit
   input  logic [127:0] wk_rec_cpl,
   input  logic         wk_rec_wr,
   input  logic [56:0]  wk_rec_wr_addr,
@@ -247,8 +247,10 @@ module tme_unlink (
   end
 
   // HAZARD CAM
+  // The row in the accept registers is compared in the read engine, against its own copy of
+  // the accept address, so that the accept select stays off this path.
   always_comb begin
-    hazard = accept_valid & (accept_addr == hazard_addr);
+    hazard = 1'b0;
     for (int row = 0; row < ROWS; row++) begin
       if (row_valid[row] && !accept_select[row] && row_addr[row] == hazard_addr) begin
         hazard = 1'b1;
@@ -468,13 +470,15 @@ module tme_unlink (
   assign in_done = in_cpl[127:126] == STATUS_DONE;
   assign fill_done = spare_empty ? in_done : spare_done[spare_read];
 
-  // A done completion is held until the oldest row has passed its fence. The next front is
-  // worked out for both outcomes of cpl_ready, which arrives late and picks one. The record
-  // taken in this cycle, its write and its status come late from the walks, so they join
-  // just before cpl_ready.
+  // A done completion is held until the oldest row has passed its fence. The fence is checked
+  // against the registered oldest row, so a response is seen a cycle late, and the queue
+  // control takes nothing from the responses of this cycle. The next front is worked out for
+  // both outcomes of cpl_ready, which arrives late and picks one. The record taken in this
+  // cycle, its write and its status come late from the walks, so they join just before
+  // cpl_ready.
   function automatic logic fence_ahead(input logic [6:0] fence);
     logic [6:0] distance;
-    distance = fence - oldest_next;
+    distance = fence - oldest;
     fence_ahead = !distance[6] & (distance != 7'd0);
   endfunction
 
@@ -568,13 +572,14 @@ module tme_unlink (
 
   // RECORD READY
   // Ready is registered, so it promises one free place in the queue, the table and the link store.
-  // The queue never holds more than it promised, so a pop always leaves a place. The record
-  // taken in this cycle and the pop both come late, so they join last.
+  // The queue never holds more than it promised. A pop of this cycle is not counted, because
+  // cpl_ready comes from the far side of the block, so ready falls a cycle early when the queue
+  // fills. The record taken in this cycle comes late, so it joins last.
   assign queue_count = 4'(head_valid[0]) + 4'(head_valid[1]) + 4'(spare_count);
   assign queue_full = queue_count == 4'(SPARES + 2);
   assign queue_last = queue_count == 4'(SPARES + 1);
 
-  assign record_room_next = (take_write ? room_taken : room_kept) & (pop | !(queue_full | (queue_last & take)));
+  assign record_room_next = (take_write ? room_taken : room_kept) & !(queue_full | (queue_last & take));
 
   // The walks' arbiter takes a copy of its own, which stands by the arbiter rather than by
   // the queue. It is inverted, so that synthesis cannot merge it with record_ready.

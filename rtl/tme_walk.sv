@@ -23,7 +23,7 @@ module tme_walk #(
   output logic [CTX_BITS-1:0]        done_ctx,
   output logic                       wk_rec_valid,
   input  logic                       wk_rec_ready,
-  input  logic                       wk_rec_room,     // copy of wk_rec_ready for the arbiter
+  input  logic                       wk_rec_room,     // copy of wk_rec_ready for the arbiter and the step commit
   output logic [127:0]               wk_rec_cpl,
   output logic                       wk_rec_wr,
   output logic [56:0]                wk_rec_wr_addr,
@@ -151,6 +151,7 @@ module tme_walk #(
   logic [CTX_BITS-1:0] b_ctx;
   logic         a_valid;
   logic [WALK_CONTEXTS-1:0] a_select;  // one-hot copy of a_ctx for the field select
+  logic [WALK_CONTEXTS-1:0] b_select;  // one-hot of the context in cycle B, none without a step
   logic [335:0] ctx_bundle [WALK_CONTEXTS];
   logic [335:0] a_bundle;
   logic         decide_clk;
@@ -192,6 +193,7 @@ module tme_walk #(
   logic         b_record;
   logic         cancel;
   logic         commit;
+  logic         step_kept;     // the step in cycle B is not cancelled
   logic         relaunch;
   logic [56:0]  row_head;
   logic [56:0]  row_tail;
@@ -316,8 +318,10 @@ module tme_walk #(
   always_ff @(posedge clk) begin
     if (core_rst) begin
       a_valid <= 1'b0;
+      b_select <= '0;
     end else begin
       a_valid <= launch_valid;
+      b_select <= {WALK_CONTEXTS{a_valid}} & a_select;
     end
   end
 
@@ -381,10 +385,13 @@ module tme_walk #(
   assign e7_busy = e7_valid & !e7_grant;
 
   // An ending step with no room for its record is dropped. The context steps again once
-  // the unlink unit has room, and meanwhile leaves the slot port to others.
+  // the unlink unit has room, and meanwhile leaves the slot port to others. The room is taken
+  // from the arbiter's copy of ready, which stands by the walks, because the commit opens the
+  // step gates of every context.
   assign b_record = b_valid & ends & !(needs_e7 & e7_busy);
-  assign cancel = b_valid & ends & !(b_record & wk_rec_ready);
-  assign commit = b_valid & !cancel;
+  assign cancel = b_valid & ends & !(b_record & wk_rec_room);
+  assign step_kept = !(ends & ((needs_e7 & e7_busy) | !wk_rec_room));
+  assign commit = b_valid & step_kept;
   assign relaunch = b_valid & move_cached;
 
   // List-state row after the step
@@ -464,9 +471,10 @@ module tme_walk #(
   assign upd_relink_slot = decide_prev_slot;
 
   // READ-AHEAD
-  // A walk on a list that is being marked failed starts no read-ahead.
+  // A walk on a list that is being marked failed starts no read-ahead. The mark of this very
+  // cycle is checked in the read engine, by its request register.
   assign ahead_valid = commit & consume & !emptied & b_next_nonzero & !b_next_valid & !b_is_tail
-                     & !decide_failed & !(fail_valid & (fail_list == decide_list));
+                     & !decide_failed;
   assign ahead_list = decide_list;
   assign ahead_addr = b_next_addr;
   assign ahead_pred_slot = b_slot;
@@ -887,7 +895,9 @@ module tme_walk #(
     // The gates open on the registered start, whose kind comes late from the park macro. An
     // idle context that takes the fields of a configuration packet ignores them.
     assign load_open = start_open & idle & (start_ctx == CTX_BITS'(c));
-    assign step_done = commit & (b_ctx == CTX_BITS'(c));
+    // The copies of each step gate spread over the whole context array, so the enable takes the
+    // registered one-hot context and the commit term rather than a decode of b_ctx.
+    assign step_done = b_select[c] & step_kept;
     assign woken = wake_valid & (wake_ctx == CTX_BITS'(c));
     assign aborted = host_in_reset & (((state == MISS) & !empty) | (state == WAIT)) & !woken;
 
