@@ -630,7 +630,7 @@ The size follows from 52% starting utilisation, counted as synthesised cell area
 
 Macros keep their pin edges vertical (R0, MY, R180 or MX), because their pins are M4 stubs on one long edge. Halos are 2 um. Arrival pins stand on the east-facing wall of the notch (M4), completion pins on its south-facing wall (M5), AXI pins on the west edge and clocks, resets and scan on the north edge.
 
-Signals use M2 to M7, and M8 and M9 carry power only. The grid has M1 and M2 rails, M5 straps that also strap the macros' M4 supply pins, and an M8 and M9 mesh of 2 um straps with stacked vias down to M5. Each register file draws about 4.7 mW, nearly twice a RAM's power in a third of its width, so over each one the core's M5 straps give way to seven pairs of 0.216 um straps at 1.2 um, each tied to M8 by stacks of 4 by 3 cuts in the core grid's rows. With one 0.12 um strap a rail over each register file, pass-2's sign-off drop was 6.0% on VDD and 5.5% on VSS, all of it at the register files. M6 and M7 are left for signals and the clock trunks. The macros block M1 to M4, so M6 is the only horizontal layer over the macro row, and the stacked vias from M8 to M5 are held to four rows of cuts. A stack as tall as the M8 strap would close 24 M6 tracks at every M5 crossing, and pass-1's global routing overflowed there. Each pin channel of the cache row has a soft placement blockage between the halos, so that the fill staging is placed south of the row rather than in the channels, where its wires crossed the row on M6.
+Signals use M2 to M7, and M8 and M9 carry power only. The grid has M1 and M2 rails, M5 straps that also strap the macros' M4 supply pins, and an M8 and M9 mesh of 2 um straps with stacked vias down to M5. Each register file draws about 4.7 mW, nearly twice a RAM's power in a third of its width, so over each one the core's M5 straps give way to seven pairs of 0.216 um straps at 1.2 um, each tied to M8 by stacks of six rows of two cuts. Three cuts across the strap give M7 vias 192 nm wide, an even multiple of the layer's width that the deck forbids, and pass-5's sign-off run found 110 of them (M7.W.3). With one 0.12 um strap a rail over each register file, pass-2's sign-off drop was 6.0% on VDD and 5.5% on VSS, all of it at the register files. With the seven pairs and stacks of four rows of three cuts, pass-5's was 1.83% on VDD and 1.69% on VSS, worst at clock leaf buffers by the register files. M6 and M7 are left for signals and the clock trunks. The macros block M1 to M4, so M6 is the only horizontal layer over the macro row, and the core grid's stacked vias from M8 to M5 are held to four rows of cuts. A stack as tall as the M8 strap would close 24 M6 tracks at every M5 crossing, and pass-1's global routing overflowed there. Each pin channel of the cache row has a soft placement blockage between the halos, so that the fill staging is placed south of the row rather than in the channels, where its wires crossed the row on M6.
 
 Supply bumps
 ~~~~~~~~~~~~

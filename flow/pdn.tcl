@@ -25,13 +25,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # REGISTER FILE GRID
 # Each fakeregfile_64x64 draws about 4.7 mW through its M4 stripes, nearly twice a RAM's power in a third of its width,
 # and one or two core M5 straps cannot carry that. Over each register file the core straps are replaced by seven pairs
-# of 0.216 um straps at 1.2 um, each joined to the M8 straps by a 3 by 4 via stack in the core grid's rows, so M6 loses
-# no more tracks than under the core grid.
+# of 0.216 um straps at 1.2 um, each joined to the M8 straps by a via stack two cuts wide and six rows tall.
+# Three cuts at 80 nm made the M6 to M8 vias 192 nm wide on M7, an even multiple of its 32 nm width that the deck
+# forbids (110 M7.W.3 markers on pass-5), and three cuts at any wider pitch do not fit the strap. Two cuts at 88 nm
+# give 120 nm, and the six rows keep the twelve cuts of a stack.
 define_pdn_grid -name register_files -voltage_domains CORE -macro -cells fakeregfile_64x64 -orient {R0 R180 MX MY} \
   -halo {2 2 2 2}
 add_pdn_stripe -grid register_files -layer M5 -width 0.216 -spacing 0.2 -pitch 1.2 -offset 0.2
 add_pdn_connect -grid register_files -layers {M4 M5}
-add_pdn_connect -grid register_files -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 4
+add_pdn_connect -grid register_files -layers {M5 M8} -cut_pitch {0.088 0.08} -max_rows 6
 
 # MACRO GRID
 # The core grid's M5 straps cross every other macro, whose supply pins are M4 stripes.
