@@ -195,6 +195,42 @@ Setup at the typical and fast corners passes, so the core clock misses only at t
 
 Each delay cell and clock pad that our scripts add drives a net of its own name, which Verilog does not allow beside the cell, and the same names made the final report's SPEF miss those pins. The final stage and the ECO now rename such nets with a suffix (29,286 on pass-5) and connect the supplies of dont_touch cells, which leaves none of the 411 tree cells unconnected. Pass-5's final stage has to run again before its sign-off run.
 
+Whole sign-off run
+------------------
+
+The final stage ran again on the routed database with the net renaming and the supply connection (29,286 nets renamed), and a whole ``signoff run signoff/tme.toml -j 6`` followed, in 2 hours 33 minutes. Its verdict:
+
+::
+
+   SIGNOFF FAIL tme (not signed off): 20 passed; failed: structure, ir, drc; open: slack, clocks, electrical, goals, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The structure and IR checks failed only because their pending rows had nothing left to cover. Yosys now reads the netlist, and the static drop is within its limit:
+
+::
+
+   PASS  drop/VDD: 1.8326 % (at most 2), 12.8 mV at clock_leaf_1325 (25.164, 132.57)
+   PASS  drop/VSS: 1.6863 % (at most 2), 11.8 mV at clock_leaf_1321 (25.164, 68.58)
+   FAIL  drc          3 of 5 items passed, 5612 s
+           fail rule/M7.W.3: 110 of 'M7 horizontal width may not be an even integer multiple of its minimum width' at (20.78, 115.91) in tme, (20.78, 115.61) in tme, (21.98, 115.91) in tme and 107 more; stock blocks have none
+           fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (356.78, 160.55) in tme; stock blocks have none
+   OPEN  slack        28 of 36 items passed, 2584 s
+           fail setup/func/SS: -0.22285 ns (at least 0), u_walk.from_pointer[14]$_SDFF_PP1_/QN to u_cache.u_entry_1.u_macro/addr_in[1]; 2299 of 54149 endpoints miss, by 75.35 ns in all
+           fail output_setup/func/SS: -0.016319 ns (at least 0), u_host.u_core_reset_bridge.second_stage$_DFF_P_/QN to cpl_valid; 2 of 758 endpoints miss
+           fail hold/func/FF: -0.067568 ns (at least 0), u_walk.decide_tail[39]$_DFF_P_/QN to u_walk.g_ctx[0].tail[39]$_DFF_P_/D; 71 of 54141 endpoints miss, by 1.305 ns in all
+           fail hold/shift/SS: -0.02646 ns (at least 0), aresetn to u_host.u_host_reset_bridge.first_stage$_DFF_P_/D; 5 of 54143 endpoints miss
+   OPEN  clocks       12 of 16 items passed, 7472 s
+           fail port_skew/func/SS/clk: 0.072705 ns (at most 0.05555), u_unlink.g_head[0].data[25]$_DFF_P_/CLK at 0.5105, mean 0.4378; 18 of 553 port registers over
+           fail port_skew/func/SS/aclk: 0.063746 ns (at most 0.0625), u_host.write_address[55]$_DFF_P_/CLK at 0.312, mean 0.2482; 6 of 710 port registers over
+           fail slew/func/TT: 127.18 ps (at most 60), u_walk.g_ctx[6].prev_addr[22]$_DFF_P_/CLK; 33 of 25479 pins over
+   OPEN  electrical   7 of 13 items passed, 2561 s
+           fail slew/func/SS: 1682 pins over; worst place119483/A 0.6163 ns (at most 0.1), wire129572/A 0.4405 ns (at most 0.1)
+
+LVS, gate simulation, equivalence, crossings, the grid, power (168.6 mW at the workload), routing, placement, macros, corners, parasitics and the SDC checks passed, and so did the bench, coverage (99.2% of lines, 98.6% of branches) and mutants (29 of 30, 16 of 20 in control logic). The DRC ran on 177 of the die's 882 windows.
+
+Setup and hold are worse than in the partial run: -222.8 ps against -183.0 ps, and -67.6 ps against -2.3 ps, with TT hold failing too. Between the two runs only the final stage changed (net renaming and supply connection). We have not traced which change moved the figures, and we quote the whole run's. The worst hold miss is clock skew inside the walk contexts: ``decide_tail[39]`` is clocked at 247 ps at the fast corner and ``g_ctx[0].tail[39]`` at 434 ps, behind an INVx13 of this pass's tree that drives 43 fF with 70 ps of slew. This tree is the one before the rebuild (see the clock tree for pass-6), and no hold ECO ran after detailed routing.
+
+The M7.W.3 markers lie in pairs 1.2 um apart over the register files. They are the via stacks from the register-file straps to M8, whose three V6 and V7 cuts at 80 nm make M7 shapes 192 nm wide, six times the layer's 32 nm minimum. The grid now uses two cuts at 88 nm in six rows, which gives 120 nm on M7 and keeps twelve cuts a stack. The single V1.S.2 marker is a router fault at one pin and is left to the next route.
+
 .. image:: pass5_routed.png
 
 place-7

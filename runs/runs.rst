@@ -123,12 +123,12 @@ One row for each run that decided something. Timing is at the slow corner with t
 
    * - `pass-5`_ (place-6 RTL with the read-ahead fix, from a clean checkout)
      - GDS
-     - -267.3 placed, -192.4 after the tree, -257.5 after global route, -183.0 at sign-off
-     - -6.54 placed, -13.5 after the tree, -64.9 after global route, -21.8 at sign-off
+     - -267.3 placed, -192.4 after the tree, -257.5 after global route, -222.8 at sign-off (whole run; -183.0 in the partial run)
+     - -6.54 placed, -13.5 after the tree, -64.9 after global route, -75.4 at sign-off
      - +216.0 placed
-     - +1.0 ps after the tree's repairs, -67.7 ps after global route and its delay cells (fast corner), -2.3 ps func and -13.9 ps shift at sign-off (FF)
+     - +1.0 ps after the tree's repairs, -67.7 ps after global route and its delay cells (fast corner), -67.6 ps func FF and -26.5 ps shift SS at sign-off
      - 0
-     - 0 after iteration 7
+     - 0 after iteration 7; sign-off DRC 110 M7.W.3 and 1 V1.S.2
      - 45,961 routed (design area)
      - 138,636 synthesised, 187,367 after the tree
 
@@ -154,6 +154,28 @@ One row for each run that decided something. Timing is at the slow corner with t
      - not counted
      - not counted
 
+   * - `pass-7`_ (place-7 RTL on the 426 um outline, from a clean checkout, 8 threads)
+     - detailed route running at landing
+     - -68.6 placed, -104.6 after the tree's repairs
+     - -0.275 placed, -9.11 after the tree's repairs
+     - +279.3 after the tree
+     - -67.1 ps after the tree's repairs (slow corner), at the aclk chain's scan input
+     - not read
+     - not run
+     - 24,343 placed
+     - 142,090 synthesised, 174,708 placed
+
+   * - `place-8`_ (last failing families of pass-6, 426 um outline, 4 threads)
+     - detailed placement
+     - +10.0
+     - 0
+     - met
+     - not run
+     - not run
+     - not run
+     - 24,357 placed
+     - 140,958 synthesised, 174,903 placed
+
 .. _place-1: first_placement.rst#place-1
 .. _place-2: first_placement.rst#place-2
 .. _place-3: first_pass.rst#place-3
@@ -167,6 +189,8 @@ One row for each run that decided something. Timing is at the slow corner with t
 .. _pass-5: fifth_pass.rst
 .. _place-7: fifth_pass.rst#place-7
 .. _pass-6: sixth_pass.rst
+.. _pass-7: seventh_pass.rst
+.. _place-8: seventh_pass.rst#place-8
 
 Function and crossing runs
 --------------------------
