@@ -249,6 +249,11 @@ Function and crossing runs
    * - cov-5
      - ``signoff run --only lock,design,bench,coverage`` on the same RTL and bench, 4 cores, 5 minutes
      - lines 99.2% (1,334 of 1,345), branches 98.6% (630 of 639)
+   * - mutants-9
+     - ``signoff run --only lock,design,bench,mutants,coverage`` on the RTL of place-8 with the bench of mutants-7, 3 cores, 23 minutes
+     - bench passed, 16 of 16 runs; 28 of 30 caught (at least 26), 17 of 20 in control logic (at least 14), survivors 8, 20, 91, 94 and 97; lines 99.2%, branches 98.6%
+
+The RTL of place-8 added survivor 20 of mutants-9: ``pick_forward`` of the read engine loses its ``!chase_valid`` term, so a chased read-ahead's search also takes in the forward register's compare and is dropped when the forward register's block still has a read out. The walk then reads the block itself a few cycles later, so only timing shows at the ports. A test at the end of the latency run now walks three lists of 20 uncached blocks alone and again beside a read-ahead held at the host, at a fixed read latency, and fails when the walks beside the held read take more than 20 cycles longer. Put in by hand, the mutation took them from 1,480 to 1,710 cycles and failed the latency run alone of the 12 runs. The other four survivors are those of mutants-7 below. The mutant run has not been repeated with the new test.
 
 The RTL of place-7 moved the draw. Its survivors in mutants-7, and what the bench does about them. Each was put into a scratch copy of the RTL by hand, at the point that the mutated netlist shows, and all 12 runs passed:
 

@@ -90,8 +90,8 @@ puts [format "NOTE layout: L core %.0f um2 (box %.0f less %.0f), logic %.0f, tap
 puts [format "NOTE utilisation: %.1f%% of the L (%.1f%% of the core box)" $utilisation $box_utilisation]
 
 # STARTING UTILISATION
-# Synthesised cells and macros over the L. The die width W must be the smallest multiple of 12 um (so that W/3 and
-# W/4 are whole microns) whose L keeps the start at or below the target. The L's core is 5 W^2/12 - 3 m W + 4 m^2
+# Synthesised cells and macros over the L. The die width W must be the multiple of 6 um (so that W/3 and W/4 fall on
+# half microns) nearest the width whose L holds them at exactly the target. The L's core is 5 W^2/12 - 3 m W + 4 m^2
 # for a core margin m.
 set synthesised [odb::dbDatabase_create]
 odb::read_db $synthesised $::env(CHECK_SYNTH_ODB)
@@ -105,13 +105,12 @@ foreach inst [[[$synthesised getChip] getBlock] getInsts] {
 set start [expr {100.0 * ($synthesis_area + $macros) / $l_area}]
 set m [microns $margin]
 set width [microns [$die dx]]
-set fitted 12
-while {5.0 * $fitted * $fitted / 12 - 3 * $m * $fitted + 4 * $m * $m < ($synthesis_area + $macros) / ($target / 100.0)} {
-  incr fitted 12
-}
+set needed [expr {($synthesis_area + $macros) / ($target / 100.0)}]
+set exact [expr {(3 * $m + sqrt(9 * $m * $m - 5.0 / 3.0 * (4 * $m * $m - $needed))) / (5.0 / 6.0)}]
+set fitted [expr {6 * round($exact / 6)}]
 judge [expr {$synthesis_area > 0 && abs($width - $fitted) < 1e-6}] start [format \
-  "%.2f%% (synthesised cells %.0f + macros %.0f um2 over the L), target %.0f%%; W is %.1f um, the rule gives %d um" \
-  $start $synthesis_area $macros $target $width $fitted]
+  "%.2f%% (synthesised cells %.0f + macros %.0f um2 over the L), target %.0f%%; W is %.1f um, the rule gives %d um (%.1f um exactly)" \
+  $start $synthesis_area $macros $target $width $fitted $exact]
 
 if {$failures} {
   puts "UTILISATION CHECK FAILED: $failures items"

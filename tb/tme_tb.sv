@@ -990,6 +990,56 @@ module tme_tb;
     end
   endtask
 
+  // Walks over uncached lists of twenty blocks, where each fill reads its successor ahead. Every other walk
+  // runs while a read-ahead of another list is held at the host, which costs a tag and nothing else, so
+  // those walks must be as fast. The held block is also the last one that a consuming walk asked to read
+  // ahead, so a search that takes in the wrong request register finds it.
+  task automatic read_ahead_beside_held_read();
+    int alone, beside;
+    bench::memory_defaults();
+    memory.read_latency_min = 4;
+    memory.read_latency_max = 4;
+    for (int l = 240; l < 246; l++) bench::build_list(l, 20, 4'hf, STYLE_UNIQUE, 0);
+    quiet_check();
+
+    alone = 0;
+    beside = 0;
+    for (int round = 0; round < 6; round++) begin
+      int list;
+      block_t held;
+      list = 240 + round;
+      if (round % 2 == 1) begin
+        hold_read_ahead(250 + round, held);
+        wait_list_done(250 + round);
+      end
+
+      probe_list = list;
+      probe_accept_cycle = -1;
+      probe_latency.delete();
+      bench::send_key(list, bench::miss_key(), 0, STATUS_NO_MATCH, -1, 1);
+      wait_list_done(list);
+      if (probe_latency.size() != 1) bench::fail($sformatf("list %0d: no walk latency recorded", list));
+      else if (round % 2 == 1) beside += probe_latency[0];
+      else alone += probe_latency[0];
+
+      if (round % 2 == 1) begin
+        memory.release_read(held, 1);
+        memory.read_latency_of.delete(held);
+        bench::send_flush(250 + round);
+        quiet_check();
+      end
+    end
+    probe_list = -1;
+
+    $display("walks over 20 uncached blocks: %0d cycles alone, %0d beside a held read, three walks each", alone,
+             beside);
+    // Twenty cycles over three walks cover the phase of the clock crossings.
+    if (beside > alone + 20)
+      bench::fail($sformatf("walks over uncached lists took %0d cycles beside a held read of another list, %0d alone",
+                            beside, alone));
+    bench::memory_defaults();
+  endtask
+
   task automatic test_latency();
     int worst;
     int loaded;
@@ -1110,6 +1160,7 @@ module tme_tb;
     $display("FIGURE single_list_cycles_per_arrival %0.3f", bench::rate(100, 200));
 
     arrival_pairs();
+    read_ahead_beside_held_read();
   endtask
 
   // DIRECTED HAZARDS
