@@ -176,6 +176,17 @@ One row for each run that decided something. Timing is at the slow corner with t
      - 24,357 placed
      - 140,958 synthesised, 174,903 placed
 
+   * - `pass-8`_ (place-8 RTL, scan ports on their chain's clock, two-by-six register-file stacks, 8 threads)
+     - clock tree running at landing
+     - -83.5 placed
+     - -0.165 placed
+     - met placed
+     - not run
+     - not run
+     - not run
+     - 24,349 placed
+     - 140,958 synthesised, 174,855 placed
+
 .. _place-1: first_placement.rst#place-1
 .. _place-2: first_placement.rst#place-2
 .. _place-3: first_pass.rst#place-3
@@ -191,6 +202,7 @@ One row for each run that decided something. Timing is at the slow corner with t
 .. _pass-6: sixth_pass.rst
 .. _pass-7: seventh_pass.rst
 .. _place-8: seventh_pass.rst#place-8
+.. _pass-8: seventh_pass.rst#pass-8
 
 Function and crossing runs
 --------------------------

@@ -147,3 +147,20 @@ The new fill request flop was placed by the read engine rather than by the arbit
 The bench passes 16 of 16. The sustained rate is 2.062 cycles per arrival at ``test=workload,seed=1`` (2.049 before) and 3.232 with every match in the second slot (3.163). The walks' ready no longer counts a pop of the same cycle, and a done completion is fenced on the registered oldest write, so both cost a cycle now and then. Over seeds 1 to 8 of a scratch run the workload's mean was 2.072 against 2.078 before, so the official seed alone does not separate the two. The hazard check of the accept registers in the candidate's first check cycle, and the failed-list check at the read-ahead register, are reached by no test, as before the change. Their new forms were compared with the old ones by assertions in a scratch copy of the bench, which passed in all 12 runs and failed on a copy with a wrong context.
 
 On pass-6's tree, the post-tree families that remain after these changes are clock skew. The launching flops are clocked at 590 to 640 ps and the capturing ones at 355 to 470 ps, and every such family has at least 30 ps with ideal clocks.
+
+pass-8
+------
+
+Pass-8 is this RTL with the scan ports timed against their own chain's clock and the register-file via stacks of two cuts by six rows, built by ``make final ECO_SKIP=1`` on 8 threads at commit 483a4ad, with synthesis taken from place-8. The floorplan check passed with a starting utilisation of 52.1%, and our own utilisation check with 52.08% against the rule's 426 um. Placement gave a WNS of -83.5 ps and a TNS of -0.165 ns, 93.5 ps worse than place-8 on 4 threads:
+
+::
+
+      -83.5     1 u_cache.u_entry_0.u_macro/addr_in[*] <- u_walk.g_ctx[*].plain_flag$_SDFF_PP0_/QN
+      -41.2     1 u_cache.u_entry_1.u_macro/addr_in[*] <- u_walk.g_ctx[*].plain_flag$_SDFF_PP0_/QN
+      -38.0     1 u_cache.u_link.u_macro/we_in <- u_readeng.fill_idle$_SDFF_PP1_/QN
+       -1.9     1 u_cache.u_entry_7.u_macro/we_in <- u_readeng.fill_idle$_SDFF_PP1_/QN
+
+The slot address is picked among the contexts from their ready flags and drives all nine slot macros, which span the cache row, so the westmost pair sits at the end of about 250 um of buffered wire. Which end fails depends on where the placer puts the arbiter, and the same RTL moved by 22 to 94 ps between runs (pass-6 and pass-7, place-8 and pass-8). The clock tree and the routes of pass-8 had not run when this record was written.
+
+.. image:: place.png
+
