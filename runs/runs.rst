@@ -177,11 +177,11 @@ One row for each run that decided something. Timing is at the slow corner with t
      - 140,958 synthesised, 174,903 placed
 
    * - `pass-8`_ (place-8 RTL, scan ports on their chain's clock, two-by-six register-file stacks, 8 threads)
-     - clock tree running at landing
-     - -83.5 placed
-     - -0.165 placed
-     - met placed
-     - not run
+     - global route running at landing
+     - -83.5 placed, -53.6 after the tree's repairs
+     - -0.165 placed, -0.98 after the tree's repairs
+     - met placed, +203.9 after the tree
+     - +36.4 ps (slow corner) and +14.2 ps (fast corner) after the tree's repairs
      - not run
      - not run
      - 24,349 placed

@@ -160,7 +160,37 @@ Pass-8 is this RTL with the scan ports timed against their own chain's clock and
       -38.0     1 u_cache.u_link.u_macro/we_in <- u_readeng.fill_idle$_SDFF_PP1_/QN
        -1.9     1 u_cache.u_entry_7.u_macro/we_in <- u_readeng.fill_idle$_SDFF_PP1_/QN
 
-The slot address is picked among the contexts from their ready flags and drives all nine slot macros, which span the cache row, so the westmost pair sits at the end of about 250 um of buffered wire. Which end fails depends on where the placer puts the arbiter, and the same RTL moved by 22 to 94 ps between runs (pass-6 and pass-7, place-8 and pass-8). The clock tree and the routes of pass-8 had not run when this record was written.
+The slot address is picked among the contexts from their ready flags and drives all nine slot macros, which span the cache row, so the westmost pair sits at the end of about 250 um of buffered wire. Which end fails depends on where the placer puts the arbiter, and the same RTL moved by 22 to 94 ps between runs (pass-6 and pass-7, place-8 and pass-8). The tree stage took 35 minutes, 16 of them in setup repair (against 83 and 66 in pass-7), and left hold met at both corners, the first tree of this design to do so:
+
+::
+
+   Clock clk_root: 485 taps, halved xyxyxyx above them, 44 group drivers turned for parity
+   Clock clk_root: 110 pads at the group level, towards 454.8 ps
+   Clock clk_root: 1489 pads at the leaf level, towards 454.8 ps
+   Setup repair took 962 s
+   Hold delay cells: 22375 on 20290 pins, 26 pins left to the resizer for their setup slack, 0 without a cell pin, 50 s
+   [INFO RSZ-0032] Inserted 991 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure after the stage's repairs
+     - Slow corner
+     - Fast corner
+   * - clk latency (flow report, with the derates)
+     - 303.6 to 453.7 ps (150.1)
+     - 199.0 to 295.2 ps (96.2)
+   * - aclk latency
+     - 151.7 to 235.6 ps (83.9)
+     - 99.7 to 152.3 ps (52.6)
+   * - Worst setup
+     - -53.6 ps at ``u_unlink.head_show``, TNS -0.98 ns
+     - +165.7 ps
+   * - Worst hold
+     - +36.4 ps (clk), +39.8 ps (aclk)
+     - +14.6 ps (clk), +14.2 ps (aclk)
+
+Global routing had started when this record was written.
 
 .. image:: place.png
 
