@@ -62,6 +62,8 @@ Each context holds the address that it expects in the slot: the list's head addr
 
 The last condition catches a tail block whose link word was rewritten by an append while the block stayed cached. Appends do not search the cache for the old tail, so a cached copy can keep next pointer zero after its host copy has been linked on. A block that fails only this condition is refreshed: the walk clears ``slot_valid[s]`` and reads the block again. Any other failed condition is a miss, and the walk reads the expected block from host memory. A block that a refresh has just read, and that still has next pointer zero while it is not the list's tail, can only come from an append whose link-word write failed, so the walk ends with error code 1 instead of refreshing again. The write error marks the list failed as well.
 
+The check selects the walk's list, expected address and tail flag with an inverted copy of the one-hot register of the context in cycle A (``a_check_inverse``). The register itself moves the context's 336-bit bundle towards cycle B and carries several hundred loads on each bit.
+
 A slot that was replaced or freed while its list was idle fails the owner or address check. A slot of a list that was reset or set up again fails through the head-slot valid flag in list state, and through ``slot_valid``, which a core reset clears.
 
 Match and consume
@@ -108,6 +110,8 @@ A walk changes its list-state row when it moves the head or tail, changes the ta
 
 The row goes to the list-state banks from a register in the walk contexts. A step that ends with a row to write loads that register in cycle B when it is free, and otherwise the context waits in its own state for its turn.
 
+A context's step fields are written in every cycle B of its walk, whether or not the step is kept. A step that is given up for want of record room (Unlink and completions) or for a busy entry macro 7 write writes back the list-state fields that the context copied in cycle A. Its other step fields are written with their own values, because a step that ends the walk never moves on.
+
 A walk whose list is marked failed while it runs carries on over cached blocks, which hold the engine's own copy. It takes no block from host memory from then on and starts no read-ahead: a miss, a refresh or the end of a wait for a read ends it with error code 1. The host copy of a block whose link-word write failed may be older than the cached copy, and a walk that read it again could match a consumed receive a second time.
 
 Read engine
@@ -149,9 +153,11 @@ The read engine owns 32 read tags, which are the AXI read IDs. Each outstanding 
      - 1
      - The read was issued before a write of its block was accepted, so its data is dropped
 
+A row's list, address, predecessor and depth fields are written whenever a decision waits and the row is the lowest free one, whether or not the decision allocates it, because they count only while the row is valid. The allocation depends on the walks' cycle B and comes too late for the row's clock gate. The row's flags and waiter are still written only on allocation.
+
 A walk that misses asks for its expected block. The walks' request register stands among the contexts, and the read engine registers the request again before its search, so a walk's own read reaches the search two cycles after the context enters its miss state. The read engine takes one request a cycle, a walk's own read ahead of read-ahead, and searches the table for the block address, whatever the list. The search result is registered and acted on in the next cycle, together with a compare against the row allocated in the search cycle. If a read is outstanding, the walk waits for it, and no second read of the block is issued. An own read whose block already has a waiting walk stays in the request register until that read has finished. Otherwise a free tag is taken and a read issued. A read is held back while the unlink unit holds a write of the same block's link word, queued or issued. That comparison is made in the cycle after the read is picked as the next request, and its result is registered before the request goes to the host side. A write accepted after the comparison holds the read back as well, and a write accepted in the cycle in which the read goes out marks the read blocking. A read-ahead that is held back is not issued. In the other direction, the unlink unit holds a link-word write back while a read of the same block is issued and not yet returned, and that read is marked blocking, so its data is dropped on return, head reads included. Reads and writes of one block therefore never overlap on the AXI master, and a copy read before a write is never filled.
 
-Read-ahead chases next pointers. A walk that consumes a receive in a block and leaves valid entries in it asks for a read of the block's successor at depth 1, if the block is not the list's tail, its next pointer is not zero and its ``next_valid`` is clear. A step that consumes nothing or empties its block asks for none. The search finds a successor that already has an outstanding read, and then no read is issued. Otherwise the read is issued at depth 1 if a tag is free. When a block of depth below 4 is filled and a walk on its list is still running, its own successor is read at the next depth, so the fill of a walk's own read (depth 0) starts a chase at depth 1 as well. The read engine holds one read-ahead request at a time, and a request that finds that register busy is dropped, so a successor can go unread until a walk misses on it. A walk therefore runs up to four blocks ahead. Read-ahead never takes the last four free tags. A walk's own read that still finds none, because more than four walks miss at once, waits in the request register until a tag is freed.
+Read-ahead chases next pointers. A walk that consumes a receive in a block and leaves valid entries in it asks for a read of the block's successor at depth 1, if the block is not the list's tail, its next pointer is not zero and its ``next_valid`` is clear. A step that consumes nothing or empties its block asks for none. The search finds a successor that already has an outstanding read, and then no read is issued. Otherwise the read is issued at depth 1 if a tag is free. When a block of depth below 4 is filled and a walk on its list is still running, its own successor is read at the next depth, so the fill of a walk's own read (depth 0) starts a chase at depth 1 as well. The walks register whether a walk on the staged block's list runs (``running``), from each context's next state and list. The staged list has stood unchanged for at least a cycle whenever a fill is requested, and the register then holds the current answer. The read engine holds one read-ahead request at a time, and a request that finds that register busy is dropped, so a successor can go unread until a walk misses on it. A walk therefore runs up to four blocks ahead. Read-ahead never takes the last four free tags. A walk's own read that still finds none, because more than four walks miss at once, waits in the request register until a tag is freed.
 
 The table's link-allowed flag is cleared whenever the predecessor slot changes (when it is replaced, freed or refreshed, or when its link word is rewritten by an unlink), and for every outstanding read of a list when a set-up or a flush of that list runs or the list is marked failed. A read-ahead request that has not reached the table yet is dropped in the same cases, and also when a fill links a block behind its predecessor slot. A walk copies its failed flag into the decision at the end of cycle A, so a mark in cycle A would miss its decision. The request register therefore also refuses a read-ahead of a list marked failed in the cycle before, besides one marked in the same cycle. A blocking read is never linked. A returned block is then
 
@@ -244,7 +250,7 @@ Link words of writes that have not yet gone to the host side wait in a four-entr
 Ingress
 -------
 
-Ingress takes at most one new item every two cycles from its input register and restarts parked items in the cycles between. A two-entry skid buffer drives ``arr_ready`` from a register.
+Ingress takes at most one new item every two cycles from its input register and restarts parked items in the cycles between. A two-entry skid buffer drives ``arr_ready`` from a register. The kind and list bits of the entry at the buffer's head are kept in a register of their own, loaded from the port or the entries together with the read pointer, so that the busy lookup and the dispatch decision start from flops.
 
 Busy bits and parking
 ~~~~~~~~~~~~~~~~~~~~~
@@ -279,6 +285,8 @@ List state is two fakeram_256x128 banks, bank chosen by list bit 0 and row by li
      - Tail valid mask
 
 The head slot valid flag is cleared by a core reset, a set-up, a flush and an append to an empty list, and set only by a walk that steps onto the head block in a cached slot. The tail mask lets an append rewrite the old tail's link word without reading it.
+
+A start takes its row from the bank that was read, through a select that fans out to every bit of the row and to every context. The flags that decide a start or a configuration packet (enabled, head slot valid, an empty list, and a head block that is also the tail) are therefore worked out on each bank's output and selected by a bank register of their own. Each start also carries a registered one-hot of its context (``start_open_select``), from which each context decodes its load and opens its gates.
 
 Reads of list state have priority over writes. A walk's write waits for a free cycle of its bank, and the walk ends only after it. After a core reset, a sweep writes zero to all 256 rows of both banks.
 
@@ -451,6 +459,45 @@ Each counterexample below is a directed test in the hazards run (``test=hazards`
 Two more results need no change. Clearing link-allowed when a predecessor's link word is rewritten by an unlink never changed a state at these sizes, because the model never reached an outstanding read whose predecessor was the rewritten slot. We keep the rule, since a larger cache may reach one. In the models, a fill that links a block behind a slot in the same cycle as a walk's cycle A on that slot is not seen by the registered ``next_valid``, so the walk reads the block a second time and the cache holds two copies, of which only the newer one is reachable. The RTL passes such a fill straight to the values registered for cycle B (``a_relinked`` in ``tme_cache``).
 
 The refill test of the hazards run found a duplicate receive handle that neither model could reach. List L is H then X, with H in slot p and a read of X outstanding from the walk before. A walk matches in H, finds ``next_valid[p]`` clear in cycle A and asks for a read-ahead of X. The read of X is linked behind p in the cycle in which the read-ahead searches the table, and its row is gone in the decision, so X is read a second time. The next walk consumes in the first copy of X. The second copy is filled in that walk's cycle A, which neither the fill guard (cycle B) nor the unfill (the cycle after the write is taken) covers, and is linked with the consumed receive still valid, so the arrival after it matches that receive again. The read engine now drops such a read-ahead (Read engine). The test steps the first read's return over the walk's decision, with an arrival on another list that makes the read-ahead wait a cycle in its register, so that the link falls both in the wait and in the search. Any second read is then held while the next walk asks for X. Before the rule, that walk took its receive from the first copy while the read was held, and now it waits for the read.
+
+RTL assertions
+--------------
+
+Several units compute a signal in a faster form than its plain definition, to shorten placed paths. For each such form, a simulation-only assertion compares it with the plain one whenever it is used. The assertions are concurrent, clocked by ``clk``, disabled while ``core_rst`` is high and left out of synthesis by ``ifndef SYNTHESIS``. A failing one ends the bench run with an error. The bench's checks at the ports miss several faults in these forms, which the assertions catch. They rely on the simulator starting from zeros for the first two cycles, before the reset bridge has passed ``rst_n`` on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Unit
+     - Rule
+   * - ``start_select_check``
+     - ingress
+     - ``e_open_select`` is the one-hot of ``e_ctx`` while ``e_valid``, and zero otherwise
+   * - ``start_flags_check``
+     - ingress
+     - with ``e_valid``, the enabled, head slot valid, empty and head-is-tail flags equal those worked out on ``e_row``
+   * - ``head_fields_check``
+     - ingress
+     - with a valid head, ``head_fields`` holds the kind and list bits of the skid entry at ``skid_read``
+   * - ``check_select_check``
+     - walks
+     - in cycle A, ``a_check_inverse`` is the inverse of ``a_select``
+   * - ``running_check``
+     - walks
+     - with ``fill_req``, ``running`` is set when a context that is neither idle nor failed is on ``running_list``
+   * - ``step_hold_check``
+     - walks
+     - a context in cycle B whose step is not kept writes back the values that its step fields hold
+   * - ``row_open_check``
+     - read engine
+     - every allocation opens the gate of its row
+   * - ``row_keep_check``
+     - read engine
+     - no gate of a valid row opens
+   * - ``second_chance_check``
+     - segment cache
+     - ``window_passed`` marks the referenced candidates that lie before the window's first eligible slot
 
 Memories
 --------
@@ -674,7 +721,7 @@ Each clock enters on the north edge. The ``clk`` trunk runs on M6 and M7 from th
 
 The RTL has 129 clock gates, with 39 to 520 registers each. Built as single gates, their own subtrees made the gated registers up to 240 ps later than the free ones (pass-1). After global placement each gate is therefore copied once for every cluster of at most 24 of its registers within 45 um (width and height together), cut by halving along the longer side, so that each copy is a leaf of the register tree. The enable is checked against the copy's own clock edge, so the enable wire to a copy counts in full, about 1.6 ps for every micron once the resizer has buffered it. Each copy is therefore placed on the line from its gate towards its cluster's centre, no farther from the gate than (slack - 40 ps) / 1.6 ps per um, where the slack is the gate's enable slack with placement parasitics before copying. The clock tree covers the rest of the way. A gate with less than 40 ps keeps no copies. Placement times the enable against an ideal clock, so once the tree is built most of the 40 ps goes to the copy's own delay from clock to gated clock (35 to 45 ps for an ICGx5 at the slow corner). Placement uses ICGx4 for the copies, whose enable setup is within 3 ps of the ICGx5's. On the frozen RTL a cut by count alone gave 976 gates from 130 (pass-3), and a fifth of those copies spread over more than 60 um, so the tree split them again. With the 45 um bound, the placement of pass-6 gives 1,752 copies.
 
-A late enable holds a gate's copies near its enable logic and far from its registers (pass-4). The gates of the write request, the list-state write and the read return therefore open on registered conditions that cover every load, and the late signal (the write request's send, ``ls_wr_ready``, ``rd_done_valid``) selects between new and old data at the registers. The list-state write register, the skid buffer entries and the completion queue take new data in every cycle in which the register or entry is free, because their contents count only while they are valid. The completion queue needs no such select, because a register that ``cpl_ready`` pops is refilled only in the next cycle. The start and step gates of a walk context open on the registered start of any item for that context while it is idle, because whether the item is an arrival comes from the park macro's read. An idle context that takes the fields of a configuration packet ignores them. Each context's fields are spread over the whole context array, bit by bit, so the copies of its step gate are too. The step gate's enable therefore takes a registered one-hot of the context in cycle B and the step's commit term, which uses the walks' own copy of the unlink unit's ready, rather than the decoded commit that feeds the rest of the block.
+A late enable holds a gate's copies near its enable logic and far from its registers (pass-4). The gates of the write request, the list-state write and the read return therefore open on registered conditions that cover every load, and the late signal (the write request's send, ``ls_wr_ready``, ``rd_done_valid``) selects between new and old data at the registers. The list-state write register, the skid buffer entries and the completion queue take new data in every cycle in which the register or entry is free, because their contents count only while they are valid. The completion queue needs no such select, because a register that ``cpl_ready`` pops is refilled only in the next cycle. The start and step gates of a walk context open on the registered start of any item for that context while it is idle, because whether the item is an arrival comes from the park macro's read. An idle context that takes the fields of a configuration packet ignores them. Each context's fields are spread over the whole context array, bit by bit, so the copies of its step gate are too. The step gate therefore opens on registered terms alone, which are the context's one-hot start while it is idle and its one-hot in cycle B. A step that is given up writes its fields back unchanged (Ending a walk). The read engine's row gates likewise open for the lowest free row while a decision waits (Read engine).
 
 Our own script builds the tree before the flow's tree builder runs, which is then given only the two root nets. The root buffer stays at the clock pin. Every register sits one cell below a tap: a clock gate (ICGx5) or, for free registers, a BUFx5 for each cluster of at most 24 within 60 um. The enable's setup counts in full against each copy's own clock edge, and at the slow corner ICGx5 needs 52 ps on a rising enable and 39 ps on a falling one, where ICGx8DC needs 86 and 60 ps. ICGx5 switches 10 to 15 ps later than ICGx8DC at the same load, and the whole clock carries that delay, so the enable gains less than its setup alone would suggest. BUFx5 has the output stage of ICGx5, so the two stay within 2 ps of each other from 5 to 20 fF at both corners. Both reach the 60 ps slew limit near 22 fF at the slow corner, so a free cluster or a gate copy whose estimated load exceeds 16 fF is halved until it does not, and each further part of a gate copy gets its own copy of the gate, placed beside it on the same enable. Each macro clock pin loads about 25 fF and gets a BUFx12f of its own on the register tree. Taps are capped at 40 fF, and above them the box of a clock's taps is halved across its longer side down to 60 um boxes. Each box's driver stands at the point of its box's taps nearest its parent's driver, starting from the root buffer, so the clock runs from the pin outwards without turning back and each branch is as long as its taps' distance from the pin. With the drivers in the middle of their boxes, the north of the block was reached through the die's centre, 125 um further than its distance from the pin. Groups of taps of at most 35 fF are driven by inverters at the groups' middles, and a box driver four levels down whose load exceeds 40 fF drives its children through parts of at most 40 fF. An INVx13 drives every load up to 40 fF and a BUFx24 only heavier ones, because a BUFx24 node cost 42 to 49 ps against 22 to 32 ps for an INVx13 at the same load. Branches longer than 80 um, or 50 um four levels down, get repeaters. The driver of each group of taps is a buffer or an inverter, whichever keeps the taps' clock true, so taps stay buffers. A gate whose copies are held near its enable logic drives a BUFx12f at a cluster, with a BUFx12f every 60 um on the way, and each further cluster gets a copy of the gate. Such a gate takes its clock from the group driver above the taps, so that its buffer takes the place of a tap. Once the tree stands, each box driver three levels down, then each group driver and then each leaf driver whose latest register is more than 38 ps early gets BUFx4f in front of it (up to four at the boxes and three below), towards the latest register of its clock, and macro clock pins are kept 20 ps earlier than the registers. The tree's cells are dont_touch, and their supplies are connected before that is set, because ``global_connect`` skips dont_touch cells.
 

@@ -77,13 +77,17 @@ module tme #(
 
   // INGRESS
   logic                start_valid;
-  logic                start_open;
+  logic [WALK_CONTEXTS-1:0] start_open_select;
   logic [CTX_BITS-1:0] start_ctx;
   logic [4:0]          start_ticket;
   logic [8:0]          start_list;
   logic [111:0]        start_key;
   logic [127:0]        start_row;
   logic                start_failed;
+  logic                start_enabled;
+  logic                start_head_valid;
+  logic                start_empty;
+  logic                start_at_tail;
   logic                ls_wr_valid;
   logic                ls_wr_ready;
   logic [8:0]          ls_wr_list;
@@ -285,13 +289,17 @@ module tme #(
     .arr_ready       (arr_ready),
     .arr_data        (arr_data),
     .start_valid     (start_valid),
-    .start_open      (start_open),
+    .start_open_select (start_open_select),
     .start_ctx       (start_ctx),
     .start_ticket    (start_ticket),
     .start_list      (start_list),
     .start_key       (start_key),
     .start_row       (start_row),
     .start_failed    (start_failed),
+    .start_enabled   (start_enabled),
+    .start_head_valid (start_head_valid),
+    .start_empty     (start_empty),
+    .start_at_tail   (start_at_tail),
     .ls_wr_valid     (ls_wr_valid),
     .ls_wr_ready     (ls_wr_ready),
     .ls_wr_list      (ls_wr_list),
@@ -320,13 +328,17 @@ module tme #(
     .host_in_reset     (host_in_reset),
     .scan_en           (scan_en),
     .start_valid       (start_valid),
-    .start_open        (start_open),
+    .start_open_select (start_open_select),
     .start_ctx         (start_ctx),
     .start_ticket      (start_ticket),
     .start_list        (start_list),
     .start_key         (start_key),
     .start_row         (start_row),
     .start_failed      (start_failed),
+    .start_enabled     (start_enabled),
+    .start_head_valid  (start_head_valid),
+    .start_empty       (start_empty),
+    .start_at_tail     (start_at_tail),
     .ls_wr_valid       (ls_wr_valid),
     .ls_wr_ready       (ls_wr_ready),
     .ls_wr_list        (ls_wr_list),

@@ -377,10 +377,12 @@ module tme_cache #(
     end
   end
 
-  // Second chance for referenced candidates that the hand passes
+  // Second chance for referenced candidates that the hand passes. A candidate is passed when
+  // no slot up to it is eligible, the same rule as a compare with the victim, without its encoder.
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      window_passed[i] = window_candidate[i] & referenced[{hand_group, 4'(i)}] & (!found | (4'(i) < first_eligible));
+      window_passed[i] = window_candidate[i] & referenced[{hand_group, 4'(i)}]
+                       & !(|(window_eligible & ((16'(1) << (i + 1)) - 16'(1))));
     end
     reference_clear = '0;
     for (int g = 0; g < 16; g++) begin
@@ -389,6 +391,16 @@ module tme_cache #(
       end
     end
   end
+
+`ifndef SYNTHESIS
+  function automatic logic [15:0] passed_plain();
+    for (int i = 0; i < 16; i++) begin
+      passed_plain[i] = window_candidate[i] & referenced[{hand_group, 4'(i)}] & (!found | (4'(i) < first_eligible));
+    end
+  endfunction
+
+  second_chance_check: assert property (@(posedge clk) disable iff (core_rst) window_passed == passed_plain());
+`endif
 
   always_ff @(posedge clk) begin
     if (core_rst) begin

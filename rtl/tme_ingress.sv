@@ -13,13 +13,17 @@ module tme_ingress #(
   output logic                arr_ready,
   input  logic [127:0]        arr_data,
   output logic                start_valid,
-  output logic                start_open,       // registered superset of start_valid
+  output logic [WALK_CONTEXTS-1:0] start_open_select,  // start_ctx one-hot, for any item
   output logic [CTX_BITS-1:0] start_ctx,
   output logic [4:0]          start_ticket,
   output logic [8:0]          start_list,
   output logic [111:0]        start_key,
   output logic [127:0]        start_row,
   output logic                start_failed,
+  output logic                start_enabled,    // start_row[123]
+  output logic                start_head_valid, // start_row[122]
+  output logic                start_empty,      // head address of start_row is zero
+  output logic                start_at_tail,    // head address of start_row equals its tail
   input  logic                ls_wr_valid,
   output logic                ls_wr_ready,
   input  logic [8:0]          ls_wr_list,
@@ -56,7 +60,10 @@ module tme_ingress #(
   logic [1:0]   skid_valid_next;
   logic         skid_write;
   logic         skid_read;
-  logic         skid_read_inverse;   // for the list and kind bits alone
+  logic         skid_read_next;
+  logic [10:0]  skid_fields_0;       // kind and list bits of each entry after this cycle's write
+  logic [10:0]  skid_fields_1;
+  logic [10:0]  head_fields;         // kind and list bits of the entry at skid_read
   logic         skid_clk_0;
   logic         skid_clk_1;
   logic [127:0] skid_data_0;
@@ -142,6 +149,10 @@ module tme_ingress #(
   logic [8:0]          e_list;
   logic                e_bank_0;           // copies of e_list[0] for the row select
   logic                e_bank_1;
+  logic                e_flag_bank;        // bank of the row flags, kept apart from the row select
+  logic [WALK_CONTEXTS-1:0] e_open_select;
+  logic [1:0]          bank_empty;
+  logic [1:0]          bank_at_tail;
   logic [6:0]          e_head;
   logic [111:0]        e_key;
   logic [1:0]          e_kind;
@@ -153,6 +164,8 @@ module tme_ingress #(
   logic [3:0]          e_mask;
   logic                e_row_empty;
   logic                e_enabled;
+  logic                e_head_valid;
+  logic                e_at_tail;
   logic [56:0]         e_head_address;
   logic [56:0]         e_tail_address;
   logic [9:0]          e_head_state;       // enabled, head valid and head slot
@@ -211,10 +224,8 @@ module tme_ingress #(
   assign arr_ready = arr_ready_q & core_ports_open;
   assign arr_take = arr_valid & arr_ready;
   assign head_valid = skid_valid[skid_read];
-  // The list and kind bits take an inverted copy of skid_read, so that the busy lookup and
-  // the dispatch decision do not wait for the fan-out of the whole select.
   assign head_data = skid_read ? skid_data_1 : skid_data_0;
-  assign head_list = skid_read_inverse ? skid_data_0[120:112] : skid_data_1[120:112];
+  assign head_list = head_fields[8:0];
 
   always_comb begin
     skid_valid_next = skid_valid;
@@ -231,13 +242,11 @@ module tme_ingress #(
       skid_valid <= '0;
       skid_write <= 1'b0;
       skid_read <= 1'b0;
-      skid_read_inverse <= 1'b1;
       arr_ready_q <= 1'b0;
     end else begin
       skid_valid <= skid_valid_next;
       skid_write <= skid_write ^ arr_take;
       skid_read <= skid_read ^ item_fire;
-      skid_read_inverse <= !(skid_read ^ item_fire);
       arr_ready_q <= !(&skid_valid_next) & sweep_done_next & core_drained;
     end
   end
@@ -265,6 +274,24 @@ module tme_ingress #(
   always_ff @(posedge skid_clk_1) begin
     skid_data_1 <= arr_data;
   end
+
+  // The kind and list bits of the head entry are kept in a register of their own, loaded
+  // as the entries and skid_read are, so that the busy lookup and the dispatch decision start
+  // from flops rather than from the entry select.
+  assign skid_read_next = !core_rst & (skid_read ^ item_fire);
+  assign skid_fields_0 = (arr_ready_q & !skid_write) ? {arr_data[127:126], arr_data[120:112]}
+                                                     : {skid_data_0[127:126], skid_data_0[120:112]};
+  assign skid_fields_1 = (arr_ready_q & skid_write) ? {arr_data[127:126], arr_data[120:112]}
+                                                    : {skid_data_1[127:126], skid_data_1[120:112]};
+
+  always_ff @(posedge clk) begin
+    head_fields <= skid_read_next ? skid_fields_1 : skid_fields_0;
+  end
+
+`ifndef SYNTHESIS
+  head_fields_check: assert property (@(posedge clk) disable iff (core_rst)
+    head_valid |-> head_fields == {head_data[127:126], head_data[120:112]});
+`endif
 
   // CONTEXT LOOKUP
   assign head_busy = busy[head_list];
@@ -357,7 +384,7 @@ module tme_ingress #(
   // it may then be a configuration packet whose row write follows, no dispatch comes two
   // cycles after a restart, no restart one cycle after it and no packet one cycle after it.
   assign head_go = head_busy ? (takeover | free_row_found) : (free_found | reuse);
-  assign head_config = (skid_read_inverse ? skid_data_0[127:126] : skid_data_1[127:126]) != KIND_ARRIVAL;
+  assign head_config = head_fields[10:9] != KIND_ARRIVAL;
   assign item_config = item_data[127:126] != KIND_ARRIVAL;
   assign item_window = !config_busy & !item_last & !(e_valid & e_restart);
   assign restart_slot = item_last | !head_valid | !head_go;
@@ -533,9 +560,25 @@ module tme_ingress #(
     if (core_rst) begin
       e_valid <= 1'b0;
       e_restart <= 1'b0;
+      e_open_select <= '0;
     end else begin
       e_valid <= l_valid;
       e_restart <= l_restart;
+      e_open_select <= {WALK_CONTEXTS{l_valid}} & (WALK_CONTEXTS'(1) << l_ctx);
+    end
+  end
+
+`ifndef SYNTHESIS
+  start_select_check: assert property (@(posedge clk) disable iff (core_rst)
+    e_open_select == ({WALK_CONTEXTS{e_valid}} & (WALK_CONTEXTS'(1) << e_ctx)));
+`endif
+
+  // The reset only keeps synthesis from merging this register with e_bank_1 and e_list[0].
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      e_flag_bank <= 1'b0;
+    end else begin
+      e_flag_bank <= l_list[0];
     end
   end
 
@@ -559,14 +602,39 @@ module tme_ingress #(
   assign e_row = ({128{e_bank_0}} & state_rdata[0]) | ({128{e_bank_1}} & state_rdata[1]);
   assign e_config = e_valid & (e_kind != KIND_ARRIVAL);
 
+  // The flags that decide a start or a packet are worked out on each bank's output and
+  // selected by a bank register of their own, because the row select fans out to every bit
+  // of the row and to every context.
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      bank_empty[bank] = state_rdata[bank][56:0] == 57'd0;
+      bank_at_tail[bank] = state_rdata[bank][56:0] == state_rdata[bank][113:57];
+    end
+  end
+
+  assign e_row_empty = bank_empty[e_flag_bank];
+  assign e_at_tail = bank_at_tail[e_flag_bank];
+  assign e_enabled = state_rdata[e_flag_bank][123];
+  assign e_head_valid = state_rdata[e_flag_bank][122];
+
+`ifndef SYNTHESIS
+  start_flags_check: assert property (@(posedge clk) disable iff (core_rst)
+    e_valid |-> {e_enabled, e_head_valid, e_row_empty, e_at_tail}
+                == {e_row[123], e_row[122], e_row[56:0] == 57'd0, e_row[56:0] == e_row[113:57]});
+`endif
+
   assign start_valid = e_valid & (e_kind == KIND_ARRIVAL);
-  assign start_open = e_valid;
+  assign start_open_select = e_open_select;
   assign start_ctx = e_ctx;
   assign start_ticket = e_ticket;
   assign start_list = e_list;
   assign start_key = e_key;
   assign start_row = e_row;
   assign start_failed = e_failed;
+  assign start_enabled = e_enabled;
+  assign start_head_valid = e_head_valid;
+  assign start_empty = e_row_empty;
+  assign start_at_tail = e_at_tail;
 
   // CONFIGURATION DECISION
   assign e_address = e_key[56:0];
@@ -574,9 +642,7 @@ module tme_ingress #(
   assign e_head_address = e_row[56:0];
   assign e_tail_address = e_row[113:57];
   assign e_head_state = e_row[123:114];
-  assign e_enabled = e_row[123];
   assign e_tail_mask = e_row[127:124];
-  assign e_row_empty = e_head_address == 57'd0;
 
   always_comb begin
     decide_status = STATUS_DONE;

@@ -171,6 +171,7 @@ module tme_readeng #(
   logic [4:0]          free_row;
   logic [5:0]          tags_used;
   logic [TAGS-1:0]     pred_changed;
+  logic [TAGS-1:0]     row_open;         // row gate, a superset of its allocation
   logic [TAGS-1:0]     written;
   logic [56:0]         accept_addr;      // copy of the unlink unit's accept register
   logic                written_now;
@@ -546,6 +547,20 @@ module tme_readeng #(
     end
   end
 
+  // The allocation waits for the walks' cycle B, too late for a gate enable. A row gate
+  // opens for the lowest free row while a decision waits, and the row takes the decision's
+  // fields whether or not it is allocated, because they count only while it is valid.
+  always_comb begin
+    for (int r = 0; r < TAGS; r++) begin
+      row_open[r] = decide_valid & !row_valid[r] & (&(row_valid | ~((TAGS'(1) << r) - TAGS'(1))));
+    end
+  end
+
+`ifndef SYNTHESIS
+  row_open_check: assert property (@(posedge clk) disable iff (core_rst) allocate |-> row_open[free_row]);
+  row_keep_check: assert property (@(posedge clk) disable iff (core_rst) (row_open & row_valid) == '0);
+`endif
+
   for (genvar r = 0; r < TAGS; r++) begin : g_row
     logic        row_clk;
     logic [8:0]  list;
@@ -556,7 +571,7 @@ module tme_readeng #(
 
     tme_icg u_icg (
       .clk         (clk),
-      .enable      (allocate & (free_row == 5'(r))),
+      .enable      (row_open[r]),
       .test_enable (scan_en),
       .gated_clk   (row_clk)
     );

@@ -8,13 +8,17 @@ module tme_walk #(
   input  logic                       host_in_reset,
   input  logic                       scan_en,
   input  logic                       start_valid,
-  input  logic                       start_open,      // registered superset of start_valid
+  input  logic [WALK_CONTEXTS-1:0]   start_open_select,  // start_ctx one-hot, for any item
   input  logic [CTX_BITS-1:0]        start_ctx,
   input  logic [4:0]                 start_ticket,
   input  logic [8:0]                 start_list,
   input  logic [111:0]               start_key,
   input  logic [127:0]               start_row,
   input  logic                       start_failed,
+  input  logic                       start_enabled,
+  input  logic                       start_head_valid,
+  input  logic                       start_empty,
+  input  logic                       start_at_tail,
   output logic                       ls_wr_valid,
   input  logic                       ls_wr_ready,
   output logic [8:0]                 ls_wr_list,
@@ -91,7 +95,7 @@ module tme_walk #(
   input  logic [1:0]                 wake_kind,
   input  logic [7:0]                 wake_slot,
   input  logic [8:0]                 running_list,
-  output logic                       running,
+  output logic                       running,         // for running_list as it stood a cycle before
   input  logic                       fail_valid,
   input  logic [8:0]                 fail_list
 );
@@ -151,6 +155,7 @@ module tme_walk #(
   logic [CTX_BITS-1:0] b_ctx;
   logic         a_valid;
   logic [WALK_CONTEXTS-1:0] a_select;  // one-hot copy of a_ctx for the field select
+  logic [WALK_CONTEXTS-1:0] a_check_inverse;  // inverted copy of a_select for the slot check
   logic [WALK_CONTEXTS-1:0] b_select;  // one-hot of the context in cycle B, none without a step
   logic [335:0] ctx_bundle [WALK_CONTEXTS];
   logic [335:0] a_bundle;
@@ -274,6 +279,8 @@ module tme_walk #(
   logic                     write_open;       // registered superset of the load
   logic                     write_direct;
   logic                     write_clk;
+  logic                     start_runs;
+  logic [WALK_CONTEXTS-1:0] run_next;
 
   function automatic logic [CTX_BITS-1:0] successor(input logic [CTX_BITS-1:0] index);
     successor = (index == CTX_BITS'(WALK_CONTEXTS - 1)) ? '0 : index + CTX_BITS'(1);
@@ -281,14 +288,14 @@ module tme_walk #(
 
   // START
   // Launch straight from the list-state row, so a cached head is read in cycle 4.
-  assign start_launch = !start_failed & start_row[123] & start_row[122];
+  assign start_launch = !start_failed & start_enabled & start_head_valid;
 
   // An empty list passes through MISS for a cycle, so that the head address compare is
   // kept off the path from the list-state macros to the context states.
   always_comb begin
-    if (start_failed || !start_row[123]) begin
+    if (start_failed || !start_enabled) begin
       start_state = REPORT;
-    end else if (start_row[122]) begin
+    end else if (start_head_valid) begin
       start_state = STEP;
     end else begin
       start_state = MISS;
@@ -309,11 +316,19 @@ module tme_walk #(
   end
 
   // CYCLE B DECISION
+  // The slot check has a copy of the one-hot select of its own, because the bundle select
+  // puts about 400 loads on each bit.
   always_ff @(posedge clk) begin
     a_ctx <= launch_ctx;
     a_select <= launch_again ? (WALK_CONTEXTS'(1) << b_ctx) : other_select;
+    a_check_inverse <= ~(launch_again ? (WALK_CONTEXTS'(1) << b_ctx) : other_select);
     b_ctx <= a_ctx;
   end
+
+`ifndef SYNTHESIS
+  check_select_check: assert property (@(posedge clk) disable iff (core_rst)
+    a_valid |-> a_check_inverse == ~a_select);
+`endif
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -386,15 +401,17 @@ module tme_walk #(
 
   // An ending step with no room for its record is dropped. The context steps again once
   // the unlink unit has room, and meanwhile leaves the slot port to others. The room is taken
-  // from the arbiter's copy of ready, which stands by the walks, because the commit opens the
-  // step gates of every context.
+  // from the arbiter's copy of ready, which stands by the walks, because the commit reaches
+  // the step fields of every context.
   assign b_record = b_valid & ends & !(needs_e7 & e7_busy);
   assign cancel = b_valid & ends & !(b_record & wk_rec_room);
   assign step_kept = !(ends & ((needs_e7 & e7_busy) | !wk_rec_room));
   assign commit = b_valid & step_kept;
   assign relaunch = b_valid & move_cached;
 
-  // List-state row after the step
+  // List-state row after the step. A dropped step leaves it as it was, because the step gate
+  // of the context in cycle B opens whether or not the step is kept. The other step fields
+  // do not move on an ending step.
   always_comb begin
     row_head = decide_head;
     row_tail = decide_tail;
@@ -402,12 +419,12 @@ module tme_walk #(
     row_head_slot = decide_head_slot;
     row_head_valid = decide_head_valid;
     row_dirty = decide_dirty;
-    if (hit && on_head) begin
+    if (hit && on_head && step_kept) begin
       row_head_slot = b_slot;
       row_head_valid = 1'b1;
       row_dirty = row_dirty | !decide_head_valid | (decide_head_slot != b_slot);
     end
-    if (consume) begin
+    if (consume && step_kept) begin
       if (!emptied) begin
         if (b_is_tail) begin
           row_tail_mask = new_mask;
@@ -626,9 +643,9 @@ module tme_walk #(
     a_addr = '0;
     a_at_tail = 1'b0;
     for (int c = 0; c < WALK_CONTEXTS; c++) begin
-      a_list = a_list | ({9{a_select[c]}} & ctx_list[c]);
-      a_addr = a_addr | ({57{a_select[c]}} & ctx_expected[c]);
-      a_at_tail = a_at_tail | (a_select[c] & ctx_at_tail[c]);
+      a_list = a_list | ({9{!a_check_inverse[c]}} & ctx_list[c]);
+      a_addr = a_addr | ({57{!a_check_inverse[c]}} & ctx_expected[c]);
+      a_at_tail = a_at_tail | (!a_check_inverse[c] & ctx_at_tail[c]);
     end
   end
 
@@ -835,12 +852,29 @@ module tme_walk #(
     miss_pred_slot <= miss_pred_slot_pick;
   end
 
-  always_comb begin
-    running = 1'b0;
-    for (int c = 0; c < WALK_CONTEXTS; c++) begin
-      running = running | ((ctx_state[c] != IDLE) & !ctx_failed[c] & (ctx_list[c] == running_list));
+  // The read engine looks at running only while its staged list has stood for a cycle, so
+  // the list compare is made a cycle early, on the next state of each context.
+  assign start_runs = start_list == running_list;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      running <= 1'b0;
+    end else begin
+      running <= |run_next;
     end
   end
+
+`ifndef SYNTHESIS
+  function automatic logic running_plain();
+    running_plain = 1'b0;
+    for (int c = 0; c < WALK_CONTEXTS; c++) begin
+      running_plain = running_plain | ((ctx_state[c] != IDLE) & !ctx_failed[c] & (ctx_list[c] == running_list));
+    end
+  endfunction
+
+  running_check: assert property (@(posedge clk) disable iff (core_rst)
+    fill_req |-> running == running_plain());
+`endif
 
   // CONTEXT STORAGE
   // Each context has two clock gates, one for the fields loaded at the start and one for
@@ -879,6 +913,8 @@ module tme_walk #(
     logic         failed;
     logic         empty;
     logic         idle;
+    logic         leaving;
+    logic         failed_next;
     logic [2:0]   state_next;
     logic         retry_next;
     logic         ready_flag;
@@ -889,14 +925,12 @@ module tme_walk #(
     logic         miss_flag;
     logic         write_flag;
 
-    assign load = start_valid & (start_ctx == CTX_BITS'(c));
+    assign load = start_valid & start_open_select[c];
     assign idle = state == IDLE;
 
     // The gates open on the registered start, whose kind comes late from the park macro. An
     // idle context that takes the fields of a configuration packet ignores them.
-    assign load_open = start_open & idle & (start_ctx == CTX_BITS'(c));
-    // The copies of each step gate spread over the whole context array, so the enable takes the
-    // registered one-hot context and the commit term rather than a decode of b_ctx.
+    assign load_open = start_open_select[c] & idle;
     assign step_done = b_select[c] & step_kept;
     assign woken = wake_valid & (wake_ctx == CTX_BITS'(c));
     assign aborted = host_in_reset & (((state == MISS) & !empty) | (state == WAIT)) & !woken;
@@ -991,7 +1025,7 @@ module tme_walk #(
     always_ff @(posedge clk) begin
       if (load) begin
         cur_slot <= start_row[121:114];
-        report_error <= start_failed | !start_row[123];
+        report_error <= start_failed | !start_enabled;
         report_code <= {1'b0, start_failed};
         refreshed <= 1'b0;
       end else if (step_done) begin
@@ -1021,13 +1055,15 @@ module tme_walk #(
     // A walk whose list is marked failed while it runs goes on over cached blocks, but
     // ends with the failed-list code instead of taking a block from host memory, whose
     // copy may predate the failed write.
+    assign failed_next = load ? (fail_valid & (fail_list == start_list)) : (failed | (fail_valid & (fail_list == list)));
+
     always_ff @(posedge clk) begin
-      if (load) begin
-        failed <= fail_valid & (fail_list == start_list);
-      end else if (fail_valid && fail_list == list) begin
-        failed <= 1'b1;
-      end
+      failed <= failed_next;
     end
+
+    // RUNNING
+    assign leaving = finishing[c] & (done_pick == CTX_BITS'(c));
+    assign run_next[c] = idle ? (load & !failed_next & start_runs) : (!leaving & !failed_next & (list == running_list));
 
     // START FIELDS
     tme_icg u_start_icg (
@@ -1041,13 +1077,15 @@ module tme_walk #(
       key <= start_key;
       list <= start_list;
       ticket <= start_ticket;
-      empty <= start_row[56:0] == 57'd0;
+      empty <= start_empty;
     end
 
     // STEP FIELDS
+    // The copies of each step gate spread over the whole context array, so the gate opens on
+    // registered terms alone, the one-hot context in cycle B among them, and not on the commit.
     tme_icg u_step_icg (
       .clk         (clk),
-      .enable      (load_open | step_done),
+      .enable      (load_open | b_select[c]),
       .test_enable (scan_en),
       .gated_clk   (step_clk)
     );
@@ -1067,11 +1105,21 @@ module tme_walk #(
       head_valid <= idle ? start_row[122] : row_head_valid;
       dirty <= !idle & row_dirty;
       if (idle) begin
-        at_tail <= start_row[56:0] == start_row[113:57];
+        at_tail <= start_at_tail;
       end else begin
         at_tail <= moving ? next_is_tail : b_is_tail;
       end
     end
+
+`ifndef SYNTHESIS
+    // A dropped step still opens the gate, and must write back what the fields hold.
+    step_hold_check: assert property (@(posedge clk) disable iff (core_rst)
+      b_select[c] && !step_kept
+      |-> {step_expected, step_prev_valid, step_prev_slot, step_prev_addr, step_prev_mask, row_head, row_tail,
+           row_tail_mask, row_head_slot, row_head_valid, row_dirty, moving ? next_is_tail : b_is_tail}
+          == {expected, prev_valid, prev_slot, prev_addr, prev_mask, head, tail, tail_mask, head_slot, head_valid,
+              dirty, at_tail});
+`endif
 
     assign ctx_state[c] = state;
     assign ctx_ready[c] = ready_flag;

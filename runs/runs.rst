@@ -345,6 +345,60 @@ Function and crossing runs
    * - cov-8
      - ``signoff run --only lock,design,bench,coverage`` on the same RTL and bench, 2 cores
      - lines 99.3% (1,365 of 1,374), branches 98.8% (640 of 648)
+   * - mutants-13
+     - ``signoff run --only lock,design,bench,mutants`` on the RTL of pass-12 (gate enables and start paths from registers) with its nine assertions, 2 cores, 25 minutes
+     - bench passed, 16 of 16 runs; 29 of 30 caught (at least 26), 18 of 20 in control logic (at least 14), survivors 8, 91 and 96
+   * - cov-9
+     - ``signoff run --only lock,design,bench,coverage`` on the same RTL and bench, 1 core
+     - lines 99.4% (1,391 of 1,400), branches 98.8% (649 of 657)
+
+The RTL of pass-12 opens the step, read-row and chase gates on registered terms, and starts a walk from a registered one-hot of the start context and from flags of the list-state row (mutants-13). The bench sees little of the difference between these forms and the plain ones: of nine copies of the RTL broken by hand, one fault each, the bench alone failed only four. Each new form now has an assertion in the RTL against its plain form, for simulation only, and each copy failed the sign-off bench on its own assertion:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Broken copy
+     - Assertion that fired
+     - Bench runs failed
+     - Bench without assertions
+   * - ``running`` registered from the current state, not the next
+     - ``running_check``
+     - 7 of 12
+     - passes
+   * - second-chance window without its candidate term
+     - ``second_chance_check``
+     - 12 of 12
+     - passes
+   * - start one-hot set without the item's valid
+     - ``start_select_check``
+     - 12 of 12
+     - passes
+   * - owner-check copy without the relaunch term
+     - ``check_select_check``
+     - 11 of 12
+     - fails 2 of 12
+   * - row fold without ``step_kept`` on a consume
+     - ``step_hold_check``
+     - 10 of 12
+     - passes
+   * - read-row gates open on every decision
+     - ``row_keep_check``
+     - 12 of 12
+     - fails 12 of 12
+   * - skid read pointer that never moves
+     - ``head_fields_check``
+     - 12 of 12
+     - passes
+   * - start flags from the other bank
+     - ``start_flags_check``
+     - 12 of 12
+     - fails 12 of 12
+   * - lowest-free-row search off by one row
+     - ``row_open_check``
+     - 12 of 12
+     - fails 12 of 12
+
+The assertions assume that the simulator starts from zeros for the first two edges, as the bench does. From a random start, ``start_select_check`` fires at the first edge in every run, so a bench with a random power-up state would need them held off until the first reset. Survivor 91 of mutants-13 lies on a line the change touched (the row fold's ``step_kept`` term), but the mutated value is the older dirty term. Put in by hand it gives 2.081, 7, 3.024 and 7.000, so the single-list rate lands exactly on the bench's ceiling of 7.0. A tighter ceiling needs a tighter bound in the specification than one arrival every six or seven cycles, and we have not set one.
 
 The refill test of the hazards run no longer depends on the traffic before it (mutants-12). Each of its nine rounds now starts on an ``aclk`` edge in a fixed phase, releases the held read 16 ``aclk`` cycles later and sends the match a round-dependent count of ``clk`` cycles after that edge, so round r always returns at count 21 - r. The rounds cover counts 4 to -4 around the fill guard's -1. The same counts came out with the wait before the test at 1,500 or 600 cycles and on seeds 1 to 4 alone, which start at four different ``aclk`` phases, so the run's wait is now 600 cycles. A scratch copy of the RTL without the fill guard fails the test, and so does a window moved by nine rounds.
 
