@@ -117,6 +117,6 @@ On pass-8's routed database most setup misses were gate copy enables, and every 
      - -134.0, -10.4
      - -121.3, -7.7
 
-The enable slacks gain 18 to 33 ps, less than the 34 ps of setup, because the gate's own delay comes back. The leaf drivers' inputs on clk fall from about 11.3 pF to 5.3 pF, which speeds the taps above and pays back part of it. Where a falling enable binds, the gain is under 10 ps. The aclk skew grew by 5.6 ps and stays within its targets. The slew after routing is not yet shown: a spread step gate copy of 16.6 fF reached 59.6 ps after global routing on pass-8's placement. Pass-11 ran this tree on pass-10's placement (8 threads, 51 minutes) and ended its stage at -120.8 ps of setup (TNS -7.6 ns) with hold met after 22,920 delay cells. Its core clock spans 261.4 to 390.4 ps at the slow corner with the derates (skew 129.0 ps), against 265.9 to 401.7 ps for pass-9's tree. It has not been through global routing.
+The enable slacks gain 18 to 33 ps, less than the 34 ps of setup, because the gate's own delay comes back. The leaf drivers' inputs on clk fall from about 11.3 pF to 5.3 pF, which speeds the taps above and pays back part of it. Where a falling enable binds, the gain is under 10 ps. The aclk skew grew by 5.6 ps and stays within its targets. The slew after routing is not yet shown: a spread step gate copy of 16.6 fF reached 59.6 ps after global routing on pass-8's placement. Pass-11 ran this tree on pass-10's placement (8 threads, 51 minutes) and ended its stage at -120.8 ps of setup (TNS -7.6 ns) with hold met after 22,920 delay cells. Its core clock spans 261.4 to 390.4 ps at the slow corner with the derates (skew 129.0 ps), against 265.9 to 401.7 ps for pass-9's tree. Its global route stage (8 threads, 2 h 13 min, 97 minutes of it the slew and capacitance repair over every net) ended at -173.0 ps at entry 0's address (TNS -68.8 ns), with hold met after 1,966 delay cells on 1,957 pins. Pass-9 had ended the same stage at -189.1 ps and -72.9 ns. The core clock spans 269.0 to 424.5 ps at the slow corner with the derates (skew 155.5 ps) and 160.9 to 287.2 ps at the fast corner (skew 126.4 ps), with the read engine's rows again at the late end. The gate cells therefore gain little after routing, and the tree's pattern at the slot macros stays the cause of the miss.
 
 A set of RTL changes for the enable and start paths (a registered one-hot start context, step gates opened on registered terms, read rows opened on registers only) was placed on a copy of the flow and gave the step, row and chase gate enables 206 to 453 ps more slack than pass-9 at placement, before gate copying. It is not in this checkout: the owner check and the compare key stay open in it, its placement showed a new worst family in the read engine's wake path (-63 to -69 ps), and the bench alone passed six of seven faulty copies of it, which only assertions in a scratch copy caught.

@@ -197,7 +197,7 @@ One row for each run that decided something. Timing is at the slow corner with t
      - not counted
      - 178,495 placed
    * - `pass-10`_ (pass-9's inputs on 8 threads, tree pads kept one site clear)
-     - global route running at landing
+     - clock tree (global route stopped, a repeat of pass-9's)
      - -92.3 placed (identical global placement); -134.0 after the tree
      - -11.1 placed, -10.8 after the tree
      - +298.0 placed
@@ -207,12 +207,12 @@ One row for each run that decided something. Timing is at the slow corner with t
      - not counted
      - 178,495 placed
    * - `pass-11`_ (pass-10's placement, ICGx5 gate copies and BUFx5 leaf drivers, 8 threads)
-     - clock tree with repairs
-     - -162.9 after the tree before repair, -120.8 after repair
-     - -7.6 after repair
+     - global route (not routed in detail, timing too far off)
+     - -162.9 after the tree before repair, -120.8 after repair; -173.0 after global route (entry 0's address)
+     - -7.6 after repair, -68.8 after global route
      -
-     - met after 22,920 delay cells
-     - not run
+     - met after 22,920 delay cells, met after global route
+     - none
      - not run
      - not counted
      - not counted
