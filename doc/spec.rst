@@ -717,13 +717,17 @@ With the whole of M9 held at the supply, the grid below it already drops 2.5%, m
 Clock plan
 ~~~~~~~~~~
 
-Each clock enters on the north edge. The ``clk`` trunk runs on M6 and M7 from the pin outwards to every part of the block, where most of its 22,000 registers and the slot macros lie, and the ``aclk`` trunk on M6 and M7 down the west band to the AXI registers and the register files' write clocks. Leaf nets use M2 to M5. The macro clock pins hang on the register tree, a little early, to limit hold repair at the macro inputs, which need 50 ps of hold. The targets in each domain are 80 ps of skew and 350 ps of insertion delay.
+Each clock enters on the north edge. The ``clk`` trunk runs on M6 and M7 from the pin outwards to every part of the block, where most of its 22,000 registers and the slot macros lie, and the ``aclk`` trunk on M6 and M7 down the west band to the AXI registers and the register files' write clocks. Leaf nets use M2 to M5. The macro clock pins hang on the register tree, and each is placed within the registers' spread by its own timing. The targets in each domain are 80 ps of skew and 350 ps of insertion delay.
 
 The RTL has 129 clock gates, with 39 to 520 registers each. Built as single gates, their own subtrees made the gated registers up to 240 ps later than the free ones (pass-1). After global placement each gate is therefore copied once for every cluster of at most 24 of its registers within 45 um (width and height together), cut by halving along the longer side, so that each copy is a leaf of the register tree. The enable is checked against the copy's own clock edge, so the enable wire to a copy counts in full, about 1.6 ps for every micron once the resizer has buffered it. Each copy is therefore placed on the line from its gate towards its cluster's centre, no farther from the gate than (slack - 40 ps) / 1.6 ps per um, where the slack is the gate's enable slack with placement parasitics before copying. The clock tree covers the rest of the way. A gate with less than 40 ps keeps no copies. Placement times the enable against an ideal clock, so once the tree is built most of the 40 ps goes to the copy's own delay from clock to gated clock (35 to 45 ps for an ICGx5 at the slow corner). Placement uses ICGx4 for the copies, whose enable setup is within 3 ps of the ICGx5's. On the frozen RTL a cut by count alone gave 976 gates from 130 (pass-3), and a fifth of those copies spread over more than 60 um, so the tree split them again. With the 45 um bound, the placement of pass-6 gives 1,752 copies.
 
 A late enable holds a gate's copies near its enable logic and far from its registers (pass-4). The gates of the write request, the list-state write and the read return therefore open on registered conditions that cover every load, and the late signal (the write request's send, ``ls_wr_ready``, ``rd_done_valid``) selects between new and old data at the registers. The list-state write register, the skid buffer entries and the completion queue take new data in every cycle in which the register or entry is free, because their contents count only while they are valid. The completion queue needs no such select, because a register that ``cpl_ready`` pops is refilled only in the next cycle. The start and step gates of a walk context open on the registered start of any item for that context while it is idle, because whether the item is an arrival comes from the park macro's read. An idle context that takes the fields of a configuration packet ignores them. Each context's fields are spread over the whole context array, bit by bit, so the copies of its step gate are too. The step gate therefore opens on registered terms alone, which are the context's one-hot start while it is idle and its one-hot in cycle B. A step that is given up writes its fields back unchanged (Ending a walk). The read engine's row gates likewise open for the lowest free row while a decision waits (Read engine).
 
-Our own script builds the tree before the flow's tree builder runs, which is then given only the two root nets. The root buffer stays at the clock pin. Every register sits one cell below a tap: a clock gate (ICGx5) or, for free registers, a BUFx5 for each cluster of at most 24 within 60 um. The enable's setup counts in full against each copy's own clock edge, and at the slow corner ICGx5 needs 52 ps on a rising enable and 39 ps on a falling one, where ICGx8DC needs 86 and 60 ps. ICGx5 switches 10 to 15 ps later than ICGx8DC at the same load, and the whole clock carries that delay, so the enable gains less than its setup alone would suggest. BUFx5 has the output stage of ICGx5, so the two stay within 2 ps of each other from 5 to 20 fF at both corners. Both reach the 60 ps slew limit near 22 fF at the slow corner, so a free cluster or a gate copy whose estimated load exceeds 16 fF is halved until it does not, and each further part of a gate copy gets its own copy of the gate, placed beside it on the same enable. Each macro clock pin loads about 25 fF and gets a BUFx12f of its own on the register tree. Taps are capped at 40 fF, and above them the box of a clock's taps is halved across its longer side down to 60 um boxes. Each box's driver stands at the point of its box's taps nearest its parent's driver, starting from the root buffer, so the clock runs from the pin outwards without turning back and each branch is as long as its taps' distance from the pin. With the drivers in the middle of their boxes, the north of the block was reached through the die's centre, 125 um further than its distance from the pin. Groups of taps of at most 35 fF are driven by inverters at the groups' middles, and a box driver four levels down whose load exceeds 40 fF drives its children through parts of at most 40 fF. An INVx13 drives every load up to 40 fF and a BUFx24 only heavier ones, because a BUFx24 node cost 42 to 49 ps against 22 to 32 ps for an INVx13 at the same load. Branches longer than 80 um, or 50 um four levels down, get repeaters. The driver of each group of taps is a buffer or an inverter, whichever keeps the taps' clock true, so taps stay buffers. A gate whose copies are held near its enable logic drives a BUFx12f at a cluster, with a BUFx12f every 60 um on the way, and each further cluster gets a copy of the gate. Such a gate takes its clock from the group driver above the taps, so that its buffer takes the place of a tap. Once the tree stands, each box driver three levels down, then each group driver and then each leaf driver whose latest register is more than 38 ps early gets BUFx4f in front of it (up to four at the boxes and three below), towards the latest register of its clock, and macro clock pins are kept 20 ps earlier than the registers. The tree's cells are dont_touch, and their supplies are connected before that is set, because ``global_connect`` skips dont_touch cells.
+Our own script builds the tree before the flow's tree builder runs, which is then given only the two root nets. The root buffer stays at the clock pin. Every register sits one cell below a tap: a clock gate (ICGx5) or, for free registers, a BUFx5 for each cluster of at most 24 within 60 um. The enable's setup counts in full against each copy's own clock edge, and at the slow corner ICGx5 needs 52 ps on a rising enable and 39 ps on a falling one, where ICGx8DC needs 86 and 60 ps. ICGx5 switches 10 to 15 ps later than ICGx8DC at the same load, and the whole clock carries that delay, so the enable gains less than its setup alone would suggest. BUFx5 has the output stage of ICGx5, so the two stay within 2 ps of each other from 5 to 20 fF at both corners. Both reach the 60 ps slew limit near 22 fF at the slow corner, so a free cluster or a gate copy whose estimated load exceeds 16 fF is halved until it does not, and each further part of a gate copy gets its own copy of the gate, placed beside it on the same enable. Each macro clock pin loads about 25 fF and gets a BUFx12f of its own on the register tree. Taps are capped at 40 fF, and above them the box of a clock's taps is halved across its longer side down to 60 um boxes. Each box's driver stands at the point of its box's taps nearest its parent's driver, starting from the root buffer, so the clock runs from the pin outwards without turning back and each branch is as long as its taps' distance from the pin. With the drivers in the middle of their boxes, the north of the block was reached through the die's centre, 125 um further than its distance from the pin. Groups of taps of at most 35 fF are driven by inverters at the groups' middles, and a box driver four levels down whose load exceeds 40 fF drives its children through parts of at most 40 fF. An INVx13 drives every load up to 40 fF and a BUFx24 only heavier ones, because a BUFx24 node cost 42 to 49 ps against 22 to 32 ps for an INVx13 at the same load. Branches longer than 80 um, or 50 um four levels down, get repeaters. The driver of each group of taps is a buffer or an inverter, whichever keeps the taps' clock true, so taps stay buffers. A gate whose copies are held near its enable logic drives a BUFx12f at a cluster, with a BUFx12f every 60 um on the way, and each further cluster gets a copy of the gate. Such a gate takes its clock from the group driver above the taps, so that its buffer takes the place of a tap. Once the tree stands, each box driver three levels down, then each group driver and then each leaf driver whose latest register is more than 38 ps early gets BUFx4f in front of it (up to four at the boxes and three below), towards the latest register of its clock. The tree's cells are dont_touch, and their supplies are connected before that is set, because ``global_connect`` skips dont_touch cells.
+
+Macro clock pins are padded last, once the registers' pads are in place, from the macro's own timing before any repair. Each pin starts from the registers' aim, 10 ps below the latest register, and moves so that the worst setup slack of its inputs and that of the paths it launches, each less its margin, end equal. It stays between 38 ps and 14 ps below the latest register, so that the macros widen neither the skew nor the insertion delay. Pads are rounded to the nearest step, and a pin still more than half a step short of its aim gets one more pad, since a pad in front of a macro's BUFx12f takes about 23 ps rather than 28. A write port launches nothing and keeps the registers' aim. The margins are the largest losses of setup slack at the slot macros from the tree to global routing on pass-9, 125 ps at an input (``u_entry_2``) and 69 ps at an output (the link macro), taken as 125 and 70 ps. Their input hold slack rose by 3 to 15 ps over the same steps. Hold at the macro inputs sets no limit, because the hold repair brings every input to its margin after the tree, and a later clock gives a failing input as much setup slack as it adds to the delay that input needs. The slot macros (``u_entry_*`` and the link macro) have the worst input slack of the block, so they go to the late end of that window.
+
+Note that a setup check at a macro input compares the macro's early arrival with the launching register's late one. At the slow corner the early arrival at a macro clock pin is about 21% below its late arrival (the derates and the timer's lighter early load), about 75 ps at 350 ps, and the common path near the pin takes back only about 12 ps. A slot macro level with the walks' ready flags in late arrival therefore still captures about 65 ps before they launch, and no place of its clock within the targets removes that.
 
 The least insertion delay this outline allows follows from the pin's place. The farthest ``clk`` register lies 396 um from the pin, a repeated M6/M7 wire costs 36 to 40 ps per 100 um at the slow corner, the root buffer about 30 ps, the leaf driver about 40 ps, and the 5.3 pF of leaf-driver inputs need about two more stages of gain, about 90 ps. That gives about 310 to 335 ps at the slow corner without derates, so 350 ps leaves about 15 to 40 ps of margin. Early and late arrivals at one pin differ by 18 to 48 ps at the slow corner even without derates, because the timer sees less load on a tree net in the early analysis (we have not traced why), and that difference is part of the measured skew. We estimate rather than measure this bound.
 

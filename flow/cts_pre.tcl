@@ -503,15 +503,14 @@ set_wire_rc -clock -layers $::env(CLOCK_TRUNK_LAYERS)
 # padding, the boxes nearest the pin first. Once the tree stands, each box driver three levels below the root, then
 # each group driver and then each leaf driver whose latest register is early by more than a step gets BUFx4f in front
 # of it, about 28 ps each, up to four at the boxes and three below. A held-back gate is padded as a leaf driver. The
-# latest register of the clock sets the target, so padding adds no insertion delay. Macro clock pins stay 20 ps
-# earlier than the registers, for the hold at the macro inputs.
+# latest register of the clock sets the target, so padding adds no insertion delay. Macro clock pins are padded last,
+# by their own timing (MACRO CLOCKS below).
 set pad_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set pad_step 28 ;# ps
 set pad_limit 3
 set box_pad_limit 4
 set ::pad_depth 3
 set pad_margin 10 ;# ps
-set macro_early 20 ;# ps
 
 # Names from odb carry brackets that get_pins would read as a pattern, so they are escaped.
 proc pin_arrival {iterm} {
@@ -588,8 +587,33 @@ proc pad_entries {root level} {
   return [dict values $entries]
 }
 
+proc pad {iterm count} {
+  set block [ord::get_db_block]
+  lassign [[$iterm getInst] getLocation] x y
+  for {set step 0} {$step < $count} {incr step} {
+    set pad [odb::dbInst_create $block $::pad_master clock_pad_[llength $::pads]]
+    set net [odb::dbNet_create $block [$pad getName]]
+    $net setSigType CLOCK
+    [$pad findITerm A] connect [$iterm getNet]
+    [$pad findITerm Y] connect $net
+    # A group driver is dont_touch, and odb refuses to move its pins until that is lifted.
+    set owner [$iterm getInst]
+    set touch [$owner isDoNotTouch]
+    $owner setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $owner setDoNotTouch $touch
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    lappend ::pads $pad
+    set iterm [$pad findITerm A]
+  }
+}
+
 set_propagated_clock [all_clocks]
-set pads {}
+set ::pad_master $pad_master
+set ::pads {}
+set macro_leaves [dict create]
 foreach level {box group leaf} {
   estimate_parasitics -placement
   dict for {root clock} $::root_clocks {
@@ -599,35 +623,92 @@ foreach level {box group leaf} {
       set ranged [expr {[llength $entries] ? $entries : [pad_entries $root group]}]
       set target($root) [tcl::mathfunc::max {*}[lmap entry $ranged {lindex $entry 1}]]
     }
-    set before [llength $pads]
+    set before [llength $::pads]
     foreach entry $entries {
       lassign $entry iterm arrival macro
-      set early [expr {$target($root) - $arrival - $pad_margin - ($macro ? $macro_early : 0)}]
-      set count [expr {min($level eq "box" ? $box_pad_limit : $pad_limit, int(floor($early / $pad_step)))}]
-      lassign [[$iterm getInst] getLocation] x y
-      for {set step 0} {$step < $count} {incr step} {
-        set pad [odb::dbInst_create $block $pad_master clock_pad_[llength $pads]]
-        set net [odb::dbNet_create $block [$pad getName]]
-        $net setSigType CLOCK
-        [$pad findITerm A] connect [$iterm getNet]
-        [$pad findITerm Y] connect $net
-        # A group driver is dont_touch, and odb refuses to move its pins until that is lifted.
-        set owner [$iterm getInst]
-        set touch [$owner isDoNotTouch]
-        $owner setDoNotTouch 0
-        $iterm disconnect
-        $iterm connect $net
-        $owner setDoNotTouch $touch
-        $pad setLocation $x $y
-        $pad setPlacementStatus PLACED
-        lappend pads $pad
-        set iterm [$pad findITerm A]
+      if {$macro && $level eq "leaf"} {
+        dict lappend macro_leaves $root $iterm
+        continue
       }
+      set early [expr {$target($root) - $arrival - $pad_margin}]
+      pad $iterm [expr {min($level eq "box" ? $box_pad_limit : $pad_limit, int(floor($early / $pad_step)))}]
     }
-    puts [format "Clock %s: %d pads at the %s level, towards %.1f ps" $root [expr {[llength $pads] - $before}] $level \
+    puts [format "Clock %s: %d pads at the %s level, towards %.1f ps" $root [expr {[llength $::pads] - $before}] $level \
       $target($root)]
   }
 }
+
+# MACRO CLOCKS
+# A macro clock pin starts from the registers' aim, the target less the margin, and moves so that the worst setup
+# slack of its inputs and that of the paths it launches, each less its margin, end equal. It stays between a step
+# below the registers' aim and half a step below the target, so that it neither widens the skew nor adds insertion
+# delay, and its pads are rounded to the nearest step rather than down. The slacks are read with the registers' pads
+# in place and before any repair. The margins are the largest losses of setup slack at the slot macros from the tree to
+# global routing on pass-9, 125 ps at an input and 70 ps at an output. A clock pin that launches nothing, such as a
+# write port's, keeps the registers' aim.
+# Hold at the inputs sets no limit. It is read before the hold repair, which brings every input to its margin
+# wherever the macro's clock lands, and a later clock gives a failing input as much setup slack as it adds to the
+# delay that input needs.
+set macro_input_margin 125 ;# ps
+set macro_output_margin 70 ;# ps
+
+proc worst_slack {kind clock args} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay $kind -group_path_count 1 {*}$args] {
+    if {[get_name [get_property $path endpoint_clock]] eq $clock} {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+estimate_parasitics -placement
+set macro_aims {}
+dict for {root clock} $::root_clocks {
+  if {![dict exists $macro_leaves $root]} {
+    continue
+  }
+  set aim [expr {$target($root) - $pad_margin}]
+  foreach iterm [dict get $macro_leaves $root] {
+    foreach load [[output_net [$iterm getInst]] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set macro [$load getInst]
+      set arrival [pin_arrival $load]
+      set inputs [get_pins -of_objects [get_cells [$macro getName]] -filter "direction == input"]
+      set clock_pin [get_pins [$macro getName]/[[$load getMTerm] getName]]
+      set input_setup [worst_slack max $clock -to $inputs]
+      set output_setup [worst_slack max $clock -from $clock_pin]
+      set input_hold [worst_slack min $clock -to $inputs]
+      set shift [expr {$aim - $arrival}]
+      set move 0
+      if {$output_setup < 1e9} {
+        set move [expr {($output_setup - $macro_output_margin - $input_setup + $macro_input_margin) / 2.0 - $shift}]
+        set move [expr {max(min($move, $pad_margin - $pad_step / 2.0), -$pad_step)}]
+      }
+      set count [expr {max(0, min($pad_limit, round(($shift + $move) / $pad_step)))}]
+      pad $iterm $count
+      lappend macro_aims [list $load [$iterm getInst] [expr {$aim + $move}] $target($root)]
+      puts [format "Macro clock %s/%s at %.1f ps: setup %.1f in, %.1f out, hold %.1f in, %+.1f ps from the registers, %d pads" \
+        [$macro getName] [[$load getMTerm] getName] $arrival $input_setup $output_setup $input_hold $move $count]
+    }
+  }
+}
+
+# A pad in front of a macro's leaf buffer takes about 23 ps rather than 28, so each macro gets one more pad where it
+# still lies more than half a step below its aim.
+estimate_parasitics -placement
+set before [llength $::pads]
+foreach macro_aim $macro_aims {
+  lassign $macro_aim load leaf goal limit
+  set arrival [pin_arrival $load]
+  if {$goal - $arrival > $pad_step / 2.0 && $arrival + $pad_step / 2.0 < $limit} {
+    pad [$leaf findITerm A] 1
+  }
+}
+puts "[expr {[llength $::pads] - $before}] pads added where a macro clock pin fell short of its aim"
+set pads $::pads
 global_connect
 foreach pad $pads {
   $pad setDoNotTouch 1

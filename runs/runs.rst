@@ -216,6 +216,26 @@ One row for each run that decided something. Timing is at the slow corner with t
      - not run
      - not counted
      - not counted
+   * - `pass-12`_ (RTL of 9531faa, gate enables and starts from registers, tie cells pulled back, 4 threads, 8 from the tree)
+     - clock tree with repairs; global route running at landing
+     - -82.0 placed (``decide_emptied`` to ``accept_addr``); -151.0 after the tree before repair, -93.6 after repair (``report_any``)
+     - -2.6 placed, -6.9 after repair
+     - +211.7 placed
+     - met after 23,332 delay cells
+     - not run
+     - not run
+     - 24,818.7 placed
+     - 142,750 synthesised, 179,017 placed
+   * - `tree-10`_ (macro clocks padded by their own timing, on pass-11's placement, 4 threads, 3 for global route)
+     - global route, its repairs running at landing
+     - -155.9 after the tree before repair, -96.1 after repair; -123.3 after global route before its repairs
+     - -7.3 after repair, -18.7 after global route before its repairs
+     -
+     - met after 23,893 delay cells
+     - none
+     - not run
+     - not counted
+     - not counted
    * - `tree-9`_ (new tree script on pass-8's placement, tree stage and global route only, 4 threads)
      - global route
      - -221.5 before repair
@@ -266,6 +286,8 @@ One row for each run that decided something. Timing is at the slow corner with t
 .. _pass-9: ninth_pass.rst
 .. _pass-10: ninth_pass.rst#clock-tree-and-global-route
 .. _pass-11: ninth_pass.rst#clock-gates-with-a-shorter-enable-setup
+.. _pass-12: tenth_pass.rst
+.. _tree-10: tenth_pass.rst#macro-clocks-by-their-own-timing-tree-10
 .. _tree-9: eighth_pass.rst#clock-tree-from-the-pin-outward-tree-9
 .. _fence-1: eighth_pass.rst#fence-for-the-walk-contexts-fence-1-fence-2
 .. _fence-2: eighth_pass.rst#fence-for-the-walk-contexts-fence-1-fence-2

@@ -1,0 +1,89 @@
+Tenth pass
+==========
+
+Pass-12 carries the RTL change for the worst families of pass-8's timing sign-off run: the step, read-row and chase gates open on registered terms, a walk starts from a registered one-hot of its context and from flags of the list-state row, ``running`` is registered and the owner check has a select copy of its own (commit 9531faa). Its flow is that of pass-11 with tie cells pulled back after global placement. It ran on 4 threads to its tree and on 8 threads from there.
+
+Placement
+---------
+
+The placement met every family that the change aimed at. The worst core clock paths are now the read engine's accept register, loaded from the walks' ``decide_emptied``, and the wake path from the read engine's staged fill into every context's flags, which earlier placements showed at -48 to -69 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Family, placement parasitics, ideal clocks
+     - pass-9
+     - pass-12
+   * - whole design, clk WNS (ps)
+     - -92.3
+     - -82.0
+   * - whole design, clk TNS (ns)
+     - -11.1
+     - -2.6
+   * - ``accept_addr`` from ``decide_emptied`` (4 endpoints)
+     - not failing
+     - -82.0
+   * - wake path from ``u_readeng.stage`` (about 100 endpoints)
+     - -15.6
+     - -66.0 to -45.0
+   * - aclk WNS (ps)
+     - +298.0
+     - +211.7
+
+The block has 179,017 placed standard cells (24,818.7 um2), 522 more than pass-9. Tie cells were pulled back with the other stray cells.
+
+Clock tree
+----------
+
+With the faster enables, gate placement holds fewer gates by their enable logic, so the tree has 21 held-back gates against 54 on pass-11's placement. The padding put in 2,443 pads at the leaf level (pass-11: 1,576) towards a target of 417.7 ps. Before its repairs the tree stage stood at -151.0 ps (``accept_addr``), and after them at -93.6 ps at ``u_walk.report_any`` (TNS -6.9 ns, pass-11 -120.8 ps and -7.6 ns), with hold met after 23,332 delay cells on 20,649 pins. The core clock spans 274.3 to 413.2 ps at the slow corner with the derates (skew 138.9 ps). The slot macros' address inputs, which set pass-9's and pass-11's worst paths, stand at -60.0 ps (entry 0) and -63.4 ps (entry 1) with placement parasitics, their clocks at 345 to 395 ps.
+
+Macro clocks by their own timing (tree-10)
+------------------------------------------
+
+The slot macros did not end early by a fault in the padding. In the padding's own measure, pass-11's slot macros ended 38 to 52 ps below the target of 395.8 ps, which is the 20 ps by which macro pins were kept early, the registers' 10 ps margin and the pad count rounded down. The rest of the gap that pass-9's analysis showed has two causes:
+
+- A setup check at a macro input takes the macro's early arrival against the launching flop's late one. At the slow corner the early arrival at a macro clock pin is about 21% below its late arrival, about 75 ps, and the common path near the pin gives back only about 12 ps.
+- That analysis timed every clock net with the platform's default clock wire RC, four times the M6/M7 value that the flow uses. With the flow's estimate, pass-9's ready flag and entry 0 are 25 ps apart in late arrival, and 24 ps after global routing. Between the tree and global routing entry 0's address went from -134 to -189 ps in its data path, not its clock.
+
+Macro clock pins are now padded last, from their own slacks before any repair (``flow/cts_pre.tcl``, MACRO CLOCKS). Each pin moves so that its input setup slack less 125 ps and its output setup slack less 70 ps end equal, and it stays between 38 and 14 ps below the latest register, so the macros add neither skew nor insertion. The margins are the largest losses of setup slack at the slot macros from the tree to global routing on pass-9. On pass-11's placement (4 threads, 67 minutes) the slot macros moved 19 to 40 ps later and their address inputs gained about as much:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - pass-11
+     - tree-10
+   * - setup after the tree, before repair (ps / ns)
+     - -171.4 / -47.4
+     - -155.9 / -47.0
+   * - setup after repair (ps / ns)
+     - -120.8 / -7.6
+     - -96.1 / -7.3
+   * - hold after repair (ps)
+     - +14.3
+     - +14.3
+   * - address setup at entry 0 / 1 / 2 (ps)
+     - -120.8 / -118.4 / -49.9
+     - -96.1 / -93.4 / -18.5
+   * - worst slot macro output setup (ps)
+     - 54.9
+     - 35.7
+   * - delay cells ahead of slot macro inputs
+     - 320
+     - 633
+   * - clk insertion / skew at SS, no derates, our own check (ps)
+     - 355.7 / 80.5
+     - 355.7 / 79.6
+   * - clk insertion / skew at FF (ps)
+     - 239.6 / 75.1
+     - 239.6 / 71.1
+   * - after global routing, before its repairs (ps / ns)
+     - -163.9 / -22.7
+     - -123.3 / -18.7
+   * - after global routing, clk at SS with the derates (skew)
+     - 267.0 to 424.5 (157.6)
+     - 271.8 to 457.3 (185.4)
+
+On the worst path the ready flag and the macro are now level in late arrival. The 67 ps still against it, after the common path's 12 ps, is the early and late spread, which no place of the macro's clock within the targets removes. The insertion delay is still over the specification's 350 ps at the tree stage, and after global routing the latest register came out 33 ps later than in pass-11's route, although both tree stages had the same latest register. We have not traced why. The stage's own repairs after global routing had not finished at the time of this record.
+
+Across every clock pin of pass-9, global routing makes the clock 19.2 ps later than the tree stage's estimate on average (standard deviation 10.3 ps, 95th percentile 44.1 ps, worst 87.8 ps behind a held-back gate). The trunk on M6 and M7 carries 14.7 ps of the mean, because trunk nets route at 1.21 times their bounding box on average and up to twice it. Leaf nets add 0.6 ps on average. Scaling the clock wire RC moves the mean but not the spread, and the padding works on differences, so its estimate is unchanged.
