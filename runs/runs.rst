@@ -217,12 +217,12 @@ One row for each run that decided something. Timing is at the slow corner with t
      - not counted
      - not counted
    * - `pass-12`_ (RTL of 9531faa, gate enables and starts from registers, tie cells pulled back, 4 threads, 8 from the tree)
-     - clock tree with repairs; global route running at landing
-     - -82.0 placed (``decide_emptied`` to ``accept_addr``); -151.0 after the tree before repair, -93.6 after repair (``report_any``)
-     - -2.6 placed, -6.9 after repair
+     - global route (not routed in detail at landing)
+     - -82.0 placed (``decide_emptied`` to ``accept_addr``); -151.0 after the tree before repair, -93.6 after repair (``report_any``); -97.1 after global route before its repairs, -140.7 after them
+     - -2.6 placed, -6.9 after repair, -23.3 after global route
      - +211.7 placed
-     - met after 23,332 delay cells
-     - not run
+     - met after 23,332 delay cells; -1.6 after global route
+     - none
      - not run
      - 24,818.7 placed
      - 142,750 synthesised, 179,017 placed

@@ -87,3 +87,32 @@ Macro clock pins are now padded last, from their own slacks before any repair (`
 On the worst path the ready flag and the macro are now level in late arrival. The 67 ps still against it, after the common path's 12 ps, is the early and late spread, which no place of the macro's clock within the targets removes. The insertion delay is still over the specification's 350 ps at the tree stage, and after global routing the latest register came out 33 ps later than in pass-11's route, although both tree stages had the same latest register. We have not traced why. The stage's own repairs after global routing had not finished at the time of this record.
 
 Across every clock pin of pass-9, global routing makes the clock 19.2 ps later than the tree stage's estimate on average (standard deviation 10.3 ps, 95th percentile 44.1 ps, worst 87.8 ps behind a held-back gate). The trunk on M6 and M7 carries 14.7 ps of the mean, because trunk nets route at 1.21 times their bounding box on average and up to twice it. Leaf nets add 0.6 ps on average. Scaling the clock wire RC moves the mean but not the spread, and the padding works on differences, so its estimate is unchanged.
+
+Global route
+------------
+
+Pass-12's global route stage (8 threads, 1 h 32 min, 65 minutes of it the stage's repairs) ended without overflow at 2,197,455 um. Before the stage's repairs setup stood at -97.1 ps at ``u_walk.report_any`` (TNS -11.7 ns), against -163.9 ps and -22.7 ns for pass-11 at the same point, so the RTL change holds after routing and the slot macros are no longer the worst endpoints. The repairs (2,986 buffers for 1,799 slew violations, 1,561 hold delay cells on 1,556 pins) ended the stage at -140.7 ps (TNS -23.3 ns) and -1.6 ps of hold. On pass-9 and pass-11 the repairs cost 9 ps. Here the worst path is the same before and after them, the wake path from the read engine's staged fill, and it lost 43.6 ps. We have not traced whether the incremental global route after the repairs detoured its nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After global route, slow corner
+     - pass-11
+     - pass-12
+   * - setup before the stage's repairs (ps / ns)
+     - -163.9 / -22.7
+     - -97.1 / -11.7
+   * - setup after them (ps / ns)
+     - -173.0 / -68.8
+     - -140.7 / -23.3
+   * - hold after them (ps)
+     - met
+     - -1.6
+   * - clk with the derates (skew, ps)
+     - 269.0 to 424.5 (155.5)
+     - 286.7 to 440.0 (153.3)
+   * - clk at the fast corner (skew, ps)
+     - 160.9 to 287.2 (126.4)
+     - 168.6 to 291.5 (122.9)
+
+The worst path launches from a register of the read engine's stage at x = 100 um, whose clock comes through two relays on the tree's western branch at 501 ps (late, with the derates), and ends at ``report_any`` among the walk contexts at x = 240 um, clocked at 330 ps (early). Its data takes about 1,030 ps, 190 ps of it four buffers on the wire between the two units. A register copy of the staged fill among the walk contexts would remove both the wire and most of the clock difference. The tree-10 macro rule ran on pass-12's placement as pass-13, which ended its tree stage at -93.6 ps (TNS -6.8 ns), the same worst path as pass-12. Its global route had not finished at the time of this record.
