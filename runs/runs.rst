@@ -226,6 +226,16 @@ One row for each run that decided something. Timing is at the slow corner with t
      - not run
      - 24,818.7 placed
      - 142,750 synthesised, 179,017 placed
+   * - `pass-13`_ (pass-12's placement with tree-10's macro rule, 4 threads, 8 for global route)
+     - global route, its repairs running at landing
+     - -93.6 after the tree (``report_any``); -100.2 after global route before its repairs (``upper_plain_flag``)
+     - -6.8 after the tree, -11.3 after global route before its repairs
+     -
+     - met after 24,011 delay cells
+     - none
+     - not run
+     - not counted
+     - 179,017 placed
    * - `tree-10`_ (macro clocks padded by their own timing, on pass-11's placement, 4 threads, 3 for global route)
      - global route, its repairs running at landing
      - -155.9 after the tree before repair, -96.1 after repair; -123.3 after global route before its repairs
@@ -288,6 +298,7 @@ One row for each run that decided something. Timing is at the slow corner with t
 .. _pass-11: ninth_pass.rst#clock-gates-with-a-shorter-enable-setup
 .. _pass-12: tenth_pass.rst
 .. _tree-10: tenth_pass.rst#macro-clocks-by-their-own-timing-tree-10
+.. _pass-13: tenth_pass.rst#global-route
 .. _tree-9: eighth_pass.rst#clock-tree-from-the-pin-outward-tree-9
 .. _fence-1: eighth_pass.rst#fence-for-the-walk-contexts-fence-1-fence-2
 .. _fence-2: eighth_pass.rst#fence-for-the-walk-contexts-fence-1-fence-2
