@@ -115,4 +115,4 @@ Pass-12's global route stage (8 threads, 1 h 32 min, 65 minutes of it the stage'
      - 160.9 to 287.2 (126.4)
      - 168.6 to 291.5 (122.9)
 
-The worst path launches from a register of the read engine's stage at x = 100 um, whose clock comes through two relays on the tree's western branch at 501 ps (late, with the derates), and ends at ``report_any`` among the walk contexts at x = 240 um, clocked at 330 ps (early). Its data takes about 1,030 ps, 190 ps of it four buffers on the wire between the two units. A register copy of the staged fill among the walk contexts would remove both the wire and most of the clock difference. The tree-10 macro rule ran on pass-12's placement as pass-13, which ended its tree stage at -93.6 ps (TNS -6.8 ns), the same worst path as pass-12, and stood at -100.2 ps (TNS -11.3 ns) after global routing before the stage's repairs, on the wake path again. Its slot macros were padded 4 ps before the registers' aim, with input setup at -79 ps and output setup at 165 ps or more before any repair. Its repairs had not finished at the time of this record.
+The worst path launches from a register of the read engine's stage at x = 100 um, whose clock comes through two relays on the tree's western branch at 501 ps (late, with the derates), and ends at ``report_any`` among the walk contexts at x = 240 um, clocked at 330 ps (early). Its data takes about 1,030 ps, 190 ps of it four buffers on the wire between the two units. A register copy of the staged fill among the walk contexts would remove both the wire and most of the clock difference. The tree-10 macro rule ran on pass-12's placement as pass-13, which ended its tree stage at -93.6 ps (TNS -6.8 ns), the same worst path as pass-12, and stood at -100.2 ps (TNS -11.3 ns) after global routing before the stage's repairs, on the wake path again. Its slot macros were padded to 4 ps below the registers' aim, with input setup at -79 ps and output setup at 165 ps or more before any repair. Its repairs had not finished at the time of this record.
