@@ -110,6 +110,8 @@ A walk changes its list-state row when it moves the head or tail, changes the ta
 
 The row goes to the list-state banks from a register in the walk contexts. A step that ends with a row to write loads that register in cycle B when it is free, and otherwise the context waits in its own state for its turn.
 
+The record's write address (``wk_rec_wr_addr``) is selected by an inverted copy of the emptied flag, which is placed by the address registers by the unlink unit. The flag itself stays by the contexts with its other users, and the address runs straight to the unlink unit's accept registers and to the read engine's copy of them.
+
 A context's step fields are written in every cycle B of its walk, whether or not the step is kept. A step that is given up for want of record room (Unlink and completions) or for a busy entry macro 7 write writes back the list-state fields that the context copied in cycle A. Its other step fields are written with their own values, because a step that ends the walk never moves on.
 
 A walk whose list is marked failed while it runs carries on over cached blocks, which hold the engine's own copy. It takes no block from host memory from then on and starts no read-ahead: a miss, a refresh or the end of a wait for a read ends it with error code 1. The host copy of a block whose link-word write failed may be older than the cached copy, and a walk that read it again could match a consumed receive a second time.
@@ -155,7 +157,7 @@ The read engine owns 32 read tags, which are the AXI read IDs. Each outstanding 
 
 A row's list, address, predecessor and depth fields are written whenever a decision waits and the row is the lowest free one, whether or not the decision allocates it, because they count only while the row is valid. The allocation depends on the walks' cycle B and comes too late for the row's clock gate. The row's flags and waiter are still written only on allocation.
 
-A walk that misses asks for its expected block. The walks' request register stands among the contexts, and the read engine registers the request again before its search, so a walk's own read reaches the search two cycles after the context enters its miss state. The read engine takes one request a cycle, a walk's own read ahead of read-ahead, and searches the table for the block address, whatever the list. The search result is registered and acted on in the next cycle, together with a compare against the row allocated in the search cycle. If a read is outstanding, the walk waits for it, and no second read of the block is issued. An own read whose block already has a waiting walk stays in the request register until that read has finished. Otherwise a free tag is taken and a read issued. A read is held back while the unlink unit holds a write of the same block's link word, queued or issued. That comparison is made in the cycle after the read is picked as the next request, and its result is registered before the request goes to the host side. A write accepted after the comparison holds the read back as well, and a write accepted in the cycle in which the read goes out marks the read blocking. A read-ahead that is held back is not issued. In the other direction, the unlink unit holds a link-word write back while a read of the same block is issued and not yet returned, and that read is marked blocking, so its data is dropped on return, head reads included. Reads and writes of one block therefore never overlap on the AXI master, and a copy read before a write is never filled.
+A walk that misses asks for its expected block. The walks' request register stands among the contexts, and the read engine registers the request again before its search, so a walk's own read reaches the search two cycles after the context enters its miss state. The read engine takes one request a cycle, a walk's own read ahead of read-ahead, and searches the table for the block address, whatever the list. The search result is registered and acted on in the next cycle, together with a compare against the row allocated in the search cycle, which is registered as a one-hot row select. If a read is outstanding, the walk waits for it, and no second read of the block is issued. An own read whose block already has a waiting walk stays in the request register until that read has finished. Otherwise a free tag is taken and a read issued. A read is held back while the unlink unit holds a write of the same block's link word, queued or issued. That comparison is made in the cycle after the read is picked as the next request, and its result is registered before the request goes to the host side. A write accepted after the comparison holds the read back as well, and a write accepted in the cycle in which the read goes out marks the read blocking. A read-ahead that is held back is not issued. In the other direction, the unlink unit holds a link-word write back while a read of the same block is issued and not yet returned, and that read is marked blocking, so its data is dropped on return, head reads included. Reads and writes of one block therefore never overlap on the AXI master, and a copy read before a write is never filled.
 
 Read-ahead chases next pointers. A walk that consumes a receive in a block and leaves valid entries in it asks for a read of the block's successor at depth 1, if the block is not the list's tail, its next pointer is not zero and its ``next_valid`` is clear. A step that consumes nothing or empties its block asks for none. The search finds a successor that already has an outstanding read, and then no read is issued. Otherwise the read is issued at depth 1 if a tag is free. When a block of depth below 4 is filled and a walk on its list is still running, its own successor is read at the next depth, so the fill of a walk's own read (depth 0) starts a chase at depth 1 as well. The walks register whether a walk on the staged block's list runs (``running``), from each context's next state and list. The staged list has stood unchanged for at least a cycle whenever a fill is requested, and the register then holds the current answer. The read engine holds one read-ahead request at a time, and a request that finds that register busy is dropped, so a successor can go unread until a walk misses on it. A walk therefore runs up to four blocks ahead. Read-ahead never takes the last four free tags. A walk's own read that still finds none, because more than four walks miss at once, waits in the request register until a tag is freed.
 
@@ -165,6 +167,8 @@ The table's link-allowed flag is cleared whenever the predecessor slot changes (
 * dropped otherwise, head reads included. Its tag is freed with no fill.
 
 Either way a waiting context is woken. After a link it steps onto the new slot. After a drop it asks the read engine for the block again. A late read-ahead block is never handed to a context directly, so it cannot reach a walk of another list.
+
+The wake goes to the contexts as a one-hot select with its kind. A fill wakes the waiter of the staged row, or a walk whose own read joins that row in the cycle of the fill. The staged row's waiter is registered in the second read cycle and kept up to date while the block waits for its slot. A fill's wake is therefore formed from the fill grant and registers, and neither the grant nor the staging state, which both stand by the slot-port arbiter beside the contexts, passes through the table on its way back. A dropped return wakes from the table, because no fill is granted in that cycle.
 
 A walk decides on a read-ahead from ``next_valid`` of its slot as read in cycle A, and the request reaches the table one cycle after cycle B at the earliest. A fill linked behind the slot in cycle A is passed to the decision, and one in cycle B is dropped by the fill guard (Fill). A read of the block that is linked later has left the table by the time of the search, so without a further rule the block is read a second time while it is cached, which returned a receive handle twice (see Counterexamples). The request register therefore drops a read-ahead when a block is linked behind its predecessor, and a read-ahead whose block is linked in its search cycle gets its link-allowed flag clear and no tag. In the decision cycle the row is still in the table, so no check is needed there. A walk's own read keeps its flag in the same case, because the walk waits for it and steps onto the newer copy, so it costs one read. A read-ahead therefore never reads a block that is cached behind its predecessor.
 
@@ -498,6 +502,21 @@ Several units compute a signal in a faster form than its plain definition, to sh
    * - ``second_chance_check``
      - segment cache
      - ``window_passed`` marks the referenced candidates that lie before the window's first eligible slot
+   * - ``write_address_check``
+     - walks
+     - in cycle B, ``wk_rec_wr_addr`` is the predecessor's address when the block empties, and the expected address otherwise
+   * - ``free_select_check``
+     - read engine
+     - ``free_select`` is the one-hot of ``free_row``, and zero without a free row
+   * - ``staged_waiter_check``
+     - read engine
+     - with a full stage, ``wake_staged`` is the one-hot of the staged row's waiter, and zero when the row has none
+   * - ``wake_select_check``
+     - read engine
+     - ``wake_select`` is the one-hot of the woken context, worked out from the stage, ``finish`` and the table, and zero without a wake
+   * - ``wake_kind_check``
+     - read engine
+     - with a wake, ``wake_kind`` is the kind worked out from the stage
 
 Memories
 --------

@@ -200,8 +200,7 @@ module tme #(
   logic [8:0]          ahead_list;
   logic [56:0]         ahead_addr;
   logic [7:0]          ahead_pred_slot;
-  logic                wake_valid;
-  logic [CTX_BITS-1:0] wake_ctx;
+  logic [WALK_CONTEXTS-1:0] wake_select;
   logic [1:0]          wake_kind;
   logic [7:0]          wake_slot;
   logic [8:0]          running_list;
@@ -410,8 +409,7 @@ module tme #(
     .ahead_list        (ahead_list),
     .ahead_addr        (ahead_addr),
     .ahead_pred_slot   (ahead_pred_slot),
-    .wake_valid        (wake_valid),
-    .wake_ctx          (wake_ctx),
+    .wake_select       (wake_select),
     .wake_kind         (wake_kind),
     .wake_slot         (wake_slot),
     .running_list      (running_list),
@@ -516,8 +514,7 @@ module tme #(
     .clear_list       (clear_list),
     .fail_valid       (fail_valid),
     .fail_list        (fail_list),
-    .wake_valid       (wake_valid),
-    .wake_ctx         (wake_ctx),
+    .wake_select      (wake_select),
     .wake_kind        (wake_kind),
     .wake_slot        (wake_slot),
     .running_list     (running_list),

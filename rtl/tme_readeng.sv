@@ -22,8 +22,7 @@ module tme_readeng #(
   input  logic [8:0]          clear_list,
   input  logic                fail_valid,
   input  logic [8:0]          fail_list,
-  output logic                wake_valid,
-  output logic [CTX_BITS-1:0] wake_ctx,
+  output logic [WALK_CONTEXTS-1:0] wake_select,  // one-hot, for the contexts
   output logic [1:0]          wake_kind,
   output logic [7:0]          wake_slot,
   output logic [8:0]          running_list,
@@ -152,9 +151,7 @@ module tme_readeng #(
   logic [2:0]          decide_depth;
   logic                decide_allowed;   // no change of the predecessor or the list since the search
   logic [TAGS-1:0]     decide_found;
-  logic                decide_same;      // the row allocated in the search cycle holds the block
-  logic [4:0]          decide_fresh_row;
-  logic [TAGS-1:0]     fresh;
+  logic [TAGS-1:0]     decide_fresh;     // the row allocated in the search cycle, if it holds the block
   logic                decide_clk;
   logic                decide_load;
   logic                decide_free;
@@ -169,6 +166,7 @@ module tme_readeng #(
   logic                allocate;
   logic                free_any;
   logic [4:0]          free_row;
+  logic [TAGS-1:0]     free_select;      // one-hot of free_row, zero without one
   logic [5:0]          tags_used;
   logic [TAGS-1:0]     pred_changed;
   logic [TAGS-1:0]     row_open;         // row gate, a superset of its allocation
@@ -213,8 +211,11 @@ module tme_readeng #(
   logic            done_drop;
   logic            fill_written;
   logic            finish;
-  logic            finish_waiting;
-  logic [CTX_BITS-1:0] finish_waiter;
+  logic            drop_finish;
+  logic            drop_waiting;
+  logic [WALK_CONTEXTS-1:0] wake_staged;  // waiter of the staged row, one-hot
+  logic [WALK_CONTEXTS-1:0] wake_merge;
+  logic [WALK_CONTEXTS-1:0] wake_drop;
   logic            stage_clk_low;
   logic            stage_clk_high;
   logic [511:0]    stage_low;        // beat 0, bytes 0 to 63
@@ -416,8 +417,7 @@ module tme_readeng #(
   always_ff @(posedge clk) begin
     if (decide_load) begin
       decide_found <= search_found;
-      decide_same <= allocate & search_same;
-      decide_fresh_row <= free_row;
+      decide_fresh <= {TAGS{allocate & search_same}} & free_select;
       decide_allowed <= !(search_pred_valid & slot_changed(search_pred_slot)) & !list_cleared(search_list)
                       & !(pick_chase & chase_linked) & !(pick_forward & forward_linked);
     end else begin
@@ -426,8 +426,7 @@ module tme_readeng #(
   end
 
   assign allowed_now = decide_allowed & !(decide_pred_valid & slot_changed(decide_pred_slot)) & !list_cleared(decide_list);
-  assign fresh = {TAGS{decide_same}} & (TAGS'(1) << decide_fresh_row);
-  assign live = (decide_found | fresh) & row_valid;
+  assign live = (decide_found | decide_fresh) & row_valid;
   assign hit_any = |live;
   assign hit_waited = |(live & row_waiting);
 
@@ -450,6 +449,18 @@ module tme_readeng #(
       end
     end
   end
+
+  // The decision keeps the fresh row one-hot, so that its hit is not held up by a decoder.
+  always_comb begin
+    for (int r = 0; r < TAGS; r++) begin
+      free_select[r] = !row_valid[r] & (&(row_valid | ~((TAGS'(1) << r) - TAGS'(1))));
+    end
+  end
+
+`ifndef SYNTHESIS
+  free_select_check: assert property (@(posedge clk) disable iff (core_rst)
+    free_select == ({TAGS{free_any}} & (TAGS'(1) << free_row)));
+`endif
 
   // An own read waits here while no tag is free, or while another walk already waits for
   // its block. A read-ahead leaves in any case, and is dropped when it cannot be issued.
@@ -831,20 +842,72 @@ module tme_readeng #(
                     & (!chase_valid | take_chase);
 
   // WAKE
-  // A walk that joins a read in the cycle it finishes is woken in its place.
+  // A walk that joins a read in the cycle it finishes is woken in its place. The fill grant and
+  // the full stage come from beside the contexts, far from the table, so a fill's wake is
+  // selected without the stage, and the grant joins last. The staged row's waiter is kept as a
+  // one-hot register for this, loaded in the second read cycle and followed while the block
+  // waits for its slot. A grant comes only with a full stage, and a return that is not staged
+  // only with an idle one.
   assign finish = (take_done & done_drop) | ((stage == STAGE_FULL) & fill_grant);
-  assign finish_waiting = (stage == STAGE_FULL) ? stage_waiting : (|(returned_select & row_waiting));
-  assign finish_waiter = (stage == STAGE_FULL) ? row_waiter[stage_row] : row_waiter[returned_tag];
-  assign wake_valid = finish & (finish_waiting | own_merge);
-  assign wake_ctx = finish_waiting ? finish_waiter : decide_ctx;
+
+  always_ff @(posedge clk) begin
+    if (own_join && !own_merge && hit_row == stage_row) begin
+      wake_staged <= WALK_CONTEXTS'(1) << decide_ctx;
+    end else if (stage == STAGE_SECOND) begin
+      wake_staged <= {WALK_CONTEXTS{stage_waiting}} & (WALK_CONTEXTS'(1) << row_waiter[stage_row]);
+    end
+  end
+
+  assign wake_merge = {WALK_CONTEXTS{own_join & !stage_waiting & (hit_row == stage_row)}}
+                    & (WALK_CONTEXTS'(1) << decide_ctx);
+
+  assign drop_finish = take_done & done_drop;
+  assign drop_waiting = |(returned_select & row_waiting);
+
+  always_comb begin
+    if (drop_waiting) begin
+      wake_drop = {WALK_CONTEXTS{drop_finish}} & (WALK_CONTEXTS'(1) << row_waiter[returned_tag]);
+    end else begin
+      wake_drop = {WALK_CONTEXTS{drop_finish & own_join & (hit_row == returned_tag)}}
+                & (WALK_CONTEXTS'(1) << decide_ctx);
+    end
+  end
+
+  assign wake_select = ({WALK_CONTEXTS{fill_grant}} & (wake_staged | wake_merge)) | wake_drop;
   assign wake_slot = victim_slot;
 
   always_comb begin
-    if (stage == STAGE_FULL) begin
+    if (fill_grant) begin
       wake_kind = fill_link ? WAKE_LINK : WAKE_DROP;
     end else begin
       wake_kind = returned_error ? WAKE_ERROR : WAKE_DROP;
     end
   end
+
+`ifndef SYNTHESIS
+  function automatic logic [WALK_CONTEXTS-1:0] wake_plain();
+    logic                finish_waiting;
+    logic [CTX_BITS-1:0] finish_waiter;
+    finish_waiting = (stage == STAGE_FULL) ? stage_waiting : (|(returned_select & row_waiting));
+    finish_waiter = (stage == STAGE_FULL) ? row_waiter[stage_row] : row_waiter[returned_tag];
+    wake_plain = {WALK_CONTEXTS{finish & (finish_waiting | own_merge)}}
+               & (WALK_CONTEXTS'(1) << (finish_waiting ? finish_waiter : decide_ctx));
+  endfunction
+
+  function automatic logic [1:0] kind_plain();
+    if (stage == STAGE_FULL) begin
+      kind_plain = fill_link ? WAKE_LINK : WAKE_DROP;
+    end else begin
+      kind_plain = returned_error ? WAKE_ERROR : WAKE_DROP;
+    end
+  endfunction
+
+  staged_waiter_check: assert property (@(posedge clk) disable iff (core_rst)
+    stage == STAGE_FULL
+    |-> wake_staged == ({WALK_CONTEXTS{stage_waiting}} & (WALK_CONTEXTS'(1) << row_waiter[stage_row])));
+  wake_select_check: assert property (@(posedge clk) disable iff (core_rst) wake_select == wake_plain());
+  wake_kind_check: assert property (@(posedge clk) disable iff (core_rst)
+    wake_select != '0 |-> wake_kind == kind_plain());
+`endif
 
 endmodule

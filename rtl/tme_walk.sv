@@ -90,8 +90,7 @@ module tme_walk #(
   output logic [8:0]                 ahead_list,
   output logic [56:0]                ahead_addr,
   output logic [7:0]                 ahead_pred_slot,
-  input  logic                       wake_valid,
-  input  logic [CTX_BITS-1:0]        wake_ctx,
+  input  logic [WALK_CONTEXTS-1:0]   wake_select,
   input  logic [1:0]                 wake_kind,
   input  logic [7:0]                 wake_slot,
   input  logic [8:0]                 running_list,
@@ -168,6 +167,7 @@ module tme_walk #(
   logic [7:0]   decide_prev_slot;
   logic [56:0]  decide_prev_addr;
   logic         decide_emptied;
+  logic         decide_kept;   // inverse of decide_emptied, for the write address select
   logic [3:0]   decide_prev_mask;
   logic [56:0]  decide_head;
   logic [56:0]  decide_tail;
@@ -363,9 +363,12 @@ module tme_walk #(
   end
 
   // With a match, the block empties exactly when it had one valid entry. The cache's flag is
-  // registered in cycle A, so that the record's write address is selected from registers.
+  // registered in cycle A, so that the record's write address is selected from registers. The
+  // select takes an inverted copy, which is placed by the address registers rather than by the
+  // other users of the flag. The inversion keeps synthesis from merging the two.
   always_ff @(posedge decide_clk) begin
     decide_emptied <= a_emptied;
+    decide_kept <= !a_emptied;
   end
 
   assign hit = b_owner_ok & (b_next_nonzero | b_is_tail);
@@ -767,10 +770,15 @@ module tme_walk #(
   end
 
   assign wk_rec_wr = b_record & needs_write;
-  assign wk_rec_wr_addr = decide_emptied ? decide_prev_addr : decide_expected;
+  assign wk_rec_wr_addr = decide_kept ? decide_expected : decide_prev_addr;
   assign wk_rec_wr_link = {b_next_addr, 3'd0, emptied ? decide_prev_mask : new_mask};
   assign wk_rec_wr_slot = emptied ? decide_prev_slot : b_slot;
   assign wk_rec_wr_list = decide_list;
+
+`ifndef SYNTHESIS
+  write_address_check: assert property (@(posedge clk) disable iff (core_rst)
+    b_valid |-> wk_rec_wr_addr == (decide_emptied ? decide_prev_addr : decide_expected));
+`endif
 
   // LIST-STATE WRITE AND DONE
   // The row goes out from a register, because the list-state banks lie far away. A step
@@ -932,7 +940,7 @@ module tme_walk #(
     // idle context that takes the fields of a configuration packet ignores them.
     assign load_open = start_open_select[c] & idle;
     assign step_done = b_select[c] & step_kept;
-    assign woken = wake_valid & (wake_ctx == CTX_BITS'(c));
+    assign woken = wake_select[c];
     assign aborted = host_in_reset & (((state == MISS) & !empty) | (state == WAIT)) & !woken;
 
     always_comb begin

@@ -226,6 +226,16 @@ One row for each run that decided something. Timing is at the slow corner with t
      - not run
      - 24,818.7 placed
      - 142,750 synthesised, 179,017 placed
+   * - `place-9`_ (RTL of pass-12 with the wake and write-address selects moved beside the contexts, 4 threads)
+     - detailed placement
+     - -11.3 (a step gate copy's enable from ``start_open_select``)
+     - -0.017
+     -
+     - not run
+     - not run
+     - not run
+     - not counted
+     - 143,009 synthesised
    * - `pass-13`_ (pass-12's placement with tree-10's macro rule, 4 threads, 8 for global route)
      - global route, its repairs running at landing
      - -93.6 after the tree (``report_any``); -100.2 after global route before its repairs (``upper_plain_flag``)
@@ -299,6 +309,7 @@ One row for each run that decided something. Timing is at the slow corner with t
 .. _pass-12: tenth_pass.rst
 .. _tree-10: tenth_pass.rst#macro-clocks-by-their-own-timing-tree-10
 .. _pass-13: tenth_pass.rst#global-route
+.. _place-9: tenth_pass.rst#wake-path-and-write-address-place-9
 .. _tree-9: eighth_pass.rst#clock-tree-from-the-pin-outward-tree-9
 .. _fence-1: eighth_pass.rst#fence-for-the-walk-contexts-fence-1-fence-2
 .. _fence-2: eighth_pass.rst#fence-for-the-walk-contexts-fence-1-fence-2
@@ -384,6 +395,12 @@ Function and crossing runs
    * - cov-9
      - ``signoff run --only lock,design,bench,coverage`` on the same RTL and bench, 1 core
      - lines 99.4% (1,391 of 1,400), branches 98.8% (649 of 657)
+   * - mutants-14
+     - ``signoff run --only lock,design,bench,mutants`` on the RTL of place-9 with its five further assertions, 2 cores, 23 minutes
+     - bench passed, 16 of 16 runs; 29 of 30 caught (at least 26), 18 of 20 in control logic (at least 14), survivors 8, 91 and 96
+   * - cov-10
+     - ``signoff run --only lock,design,bench,coverage`` on the same RTL and bench, 1 core
+     - lines 99.4% (1,414 of 1,423), branches 98.6% (657 of 666)
 
 The RTL of pass-12 opens the step, read-row and chase gates on registered terms, and starts a walk from a registered one-hot of the start context and from flags of the list-state row (mutants-13). The bench sees little of the difference between these forms and the plain ones: of nine copies of the RTL broken by hand, one fault each, the bench alone failed only four. Each new form now has an assertion in the RTL against its plain form, for simulation only, and each copy failed the sign-off bench on its own assertion:
 

@@ -116,3 +116,84 @@ Pass-12's global route stage (8 threads, 1 h 32 min, 65 minutes of it the stage'
      - 168.6 to 291.5 (122.9)
 
 The worst path launches from a register of the read engine's stage at x = 100 um, whose clock comes through two relays on the tree's western branch at 501 ps (late, with the derates), and ends at ``report_any`` among the walk contexts at x = 240 um, clocked at 330 ps (early). Its data takes about 1,030 ps, 190 ps of it four buffers on the wire between the two units. A register copy of the staged fill among the walk contexts would remove both the wire and most of the clock difference. The tree-10 macro rule ran on pass-12's placement as pass-13, which ended its tree stage at -93.6 ps (TNS -6.8 ns), the same worst path as pass-12, and stood at -100.2 ps (TNS -11.3 ns) after global routing before the stage's repairs, on the wake path again. Its slot macros were padded to 4 ps below the registers' aim, with input setup at -79 ps and output setup at 165 ps or more before any repair. Its repairs had not finished at the time of this record.
+
+Wake path and write address (place-9)
+--------------------------------------
+
+Two families failed pass-12's placement. The read engine's registered full stage sits by the fill arbiter at x = 199 um, the wake logic (finish, the waiter's select, the merge) by the read table at x = 92 um and the contexts at x = 240 um, so the wake went 200 ps of wire west and 260 ps back east. The select of the walks' record write address, from ``decide_emptied``, went 230 um east to the address registers and the address 350 um back west to the read engine's accept register.
+
+The RTL of place-9 keeps the staged row's waiter as a one-hot register, loaded in the stage's second read cycle and followed on an own read that joins the row, so a fill's wake is the grant ANDed with that register. The decision's fresh row is a one-hot register as well, and the write address is selected by an inverted copy of ``decide_emptied``. Cell area grew by 42.5 um2 and the flops by 38. The placement (``make synth floorplan place``, 4 threads) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint group, placement parasitics, ideal clocks (ps)
+     - pass-12
+     - place-9
+   * - ``u_readeng.accept_addr``
+     - -82.0
+     - +85.9
+   * - walk flags (``upper_plain_flag``, worst of the flags)
+     - -66.0
+     - +21.3
+   * - ``report_any``
+     - -60.9
+     - +20.8
+   * - ``cur_slot``
+     - -49.2
+     - +127.2
+   * - step gate copies' enables
+     - +73.9
+     - -11.3
+   * - ``u_ingress.l_bank``
+     - +52.0
+     - -5.5
+   * - whole design, WNS / TNS
+     - -82.0 / -2.637 ns
+     - -11.3 / -0.017 ns
+
+The wake family's own start went from -66.0 to +294.4 ps, and the flags are now limited by the walks' cycle B decision (``b_is_tail``, +15 to +33 ps). The step gate and ``l_bank`` families did not change in the RTL and fell below zero because the context array was placed lower (y = 89 to 122 um against 68 to 106 um), which we take for placement variation without proof.
+
+Each new form has an assertion against its plain form. Each copy of the RTL broken by hand ran the sign-off bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Broken copy
+     - Assertion that fired
+     - Bench runs failed
+     - Bench without assertions
+   * - staged waiter loaded without the waiting flag
+     - ``staged_waiter_check``
+     - 11 of 12
+     - fails 5 of 12
+   * - join in the second read cycle not followed
+     - ``staged_waiter_check``
+     - 2 of 12
+     - fails 2 of 12
+   * - join while the stage is full not followed
+     - none
+     - 0 of 12
+     - passes
+   * - merge without the staged row's compare
+     - ``wake_select_check``
+     - 4 of 12
+     - fails 1 of 12
+   * - dropped return woken from the staged row
+     - ``wake_select_check``
+     - 9 of 12
+     - fails 9 of 12
+   * - wake kind never an error
+     - ``wake_kind_check``
+     - 3 of 12
+     - fails 1 of 12
+   * - write address select from cycle A
+     - ``write_address_check``
+     - 12 of 12
+     - fails 12 of 12
+   * - fresh row select with every free row
+     - ``free_select_check``
+     - 12 of 12
+     - passes
+
+No bench run reaches an own read that joins the staged row while the stage is full and waits for the slot port, so the third copy passes. The assertion would catch it. A directed test needs a fill held off the slot port by head launches or entry macro 7 writes while a walk misses on the staged block, and the bench has none yet. The bench also never wakes a waiting walk with a fill dropped at the slot port, which is the one new uncovered branch (cov-10). Place-9 has not been through the tree or routing.
