@@ -237,7 +237,7 @@ One row for each run that decided something. Timing is at the slow corner with t
      - not counted
      - 143,009 synthesised
    * - `pass-13`_ (pass-12's placement with tree-10's macro rule, 4 threads, 8 for global route)
-     - global route, its repairs running at landing
+     - global route, stopped in its repairs for pass-14
      - -93.6 after the tree (``report_any``); -100.2 after global route before its repairs (``upper_plain_flag``)
      - -6.8 after the tree, -11.3 after global route before its repairs
      -
@@ -246,8 +246,18 @@ One row for each run that decided something. Timing is at the slow corner with t
      - not run
      - not counted
      - 179,017 placed
+   * - `pass-14`_ (RTL of place-9 and its placement, tree-10's macro rule, 8 threads)
+     - clock tree with repairs; global route running at landing
+     - -11.3 placed; -139.0 after the tree before repair (a step gate copy's enable), -25.0 after repair (``u_ingress.l_bank``)
+     - -0.017 placed, -4.7 after the tree before repair, -0.29 after repair
+     - +256.7 after repair
+     - met after 23,277 delay cells
+     - not run
+     - not run
+     - 24,679.9 placed
+     - 143,009 synthesised, 178,257 placed
    * - `tree-10`_ (macro clocks padded by their own timing, on pass-11's placement, 4 threads, 3 for global route)
-     - global route, its repairs running at landing
+     - global route, stopped in its repairs
      - -155.9 after the tree before repair, -96.1 after repair; -123.3 after global route before its repairs
      - -7.3 after repair, -18.7 after global route before its repairs
      -
@@ -310,6 +320,7 @@ One row for each run that decided something. Timing is at the slow corner with t
 .. _tree-10: tenth_pass.rst#macro-clocks-by-their-own-timing-tree-10
 .. _pass-13: tenth_pass.rst#global-route
 .. _place-9: tenth_pass.rst#wake-path-and-write-address-place-9
+.. _pass-14: tenth_pass.rst#pass-14
 .. _tree-9: eighth_pass.rst#clock-tree-from-the-pin-outward-tree-9
 .. _fence-1: eighth_pass.rst#fence-for-the-walk-contexts-fence-1-fence-2
 .. _fence-2: eighth_pass.rst#fence-for-the-walk-contexts-fence-1-fence-2

@@ -84,7 +84,7 @@ Macro clock pins are now padded last, from their own slacks before any repair (`
      - 267.0 to 424.5 (157.6)
      - 271.8 to 457.3 (185.4)
 
-On the worst path the ready flag and the macro are now level in late arrival. The 67 ps still against it, after the common path's 12 ps, is the early and late spread, which no place of the macro's clock within the targets removes. The insertion delay is still over the specification's 350 ps at the tree stage, and after global routing the latest register came out 33 ps later than in pass-11's route, although both tree stages had the same latest register. We have not traced why. The stage's own repairs after global routing had not finished at the time of this record.
+On the worst path the ready flag and the macro are now level in late arrival. The 67 ps still against it, after the common path's 12 ps, is the early and late spread, which no place of the macro's clock within the targets removes. The insertion delay is still over the specification's 350 ps at the tree stage, and after global routing the latest register came out 33 ps later than in pass-11's route, although both tree stages had the same latest register. We have not traced why. The stage's own repairs after global routing were stopped before they finished.
 
 Across every clock pin of pass-9, global routing makes the clock 19.2 ps later than the tree stage's estimate on average (standard deviation 10.3 ps, 95th percentile 44.1 ps, worst 87.8 ps behind a held-back gate). The trunk on M6 and M7 carries 14.7 ps of the mean, because trunk nets route at 1.21 times their bounding box on average and up to twice it. Leaf nets add 0.6 ps on average. Scaling the clock wire RC moves the mean but not the spread, and the padding works on differences, so its estimate is unchanged.
 
@@ -115,7 +115,7 @@ Pass-12's global route stage (8 threads, 1 h 32 min, 65 minutes of it the stage'
      - 160.9 to 287.2 (126.4)
      - 168.6 to 291.5 (122.9)
 
-The worst path launches from a register of the read engine's stage at x = 100 um, whose clock comes through two relays on the tree's western branch at 501 ps (late, with the derates), and ends at ``report_any`` among the walk contexts at x = 240 um, clocked at 330 ps (early). Its data takes about 1,030 ps, 190 ps of it four buffers on the wire between the two units. A register copy of the staged fill among the walk contexts would remove both the wire and most of the clock difference. The tree-10 macro rule ran on pass-12's placement as pass-13, which ended its tree stage at -93.6 ps (TNS -6.8 ns), the same worst path as pass-12, and stood at -100.2 ps (TNS -11.3 ns) after global routing before the stage's repairs, on the wake path again. Its slot macros were padded to 4 ps below the registers' aim, with input setup at -79 ps and output setup at 165 ps or more before any repair. Its repairs had not finished at the time of this record.
+The worst path launches from a register of the read engine's stage at x = 100 um, whose clock comes through two relays on the tree's western branch at 501 ps (late, with the derates), and ends at ``report_any`` among the walk contexts at x = 240 um, clocked at 330 ps (early). Its data takes about 1,030 ps, 190 ps of it four buffers on the wire between the two units. A register copy of the staged fill among the walk contexts would remove both the wire and most of the clock difference. The tree-10 macro rule ran on pass-12's placement as pass-13, which ended its tree stage at -93.6 ps (TNS -6.8 ns), the same worst path as pass-12, and stood at -100.2 ps (TNS -11.3 ns) after global routing before the stage's repairs, on the wake path again. Its slot macros were padded to 4 ps below the registers' aim, with input setup at -79 ps and output setup at 165 ps or more before any repair. Its repairs were stopped for pass-14 before they finished.
 
 Wake path and write address (place-9)
 --------------------------------------
@@ -197,3 +197,35 @@ Each new form has an assertion against its plain form. Each copy of the RTL brok
      - passes
 
 No bench run reaches an own read that joins the staged row while the stage is full and waits for the slot port, so the third copy passes. The assertion would catch it. A directed test needs a fill held off the slot port by head launches or entry macro 7 writes while a walk misses on the staged block, and the bench has none yet. The bench also never wakes a waiting walk with a fill dropped at the slot port, which is the one new uncovered branch (cov-10). Place-9 has not been through the tree or routing.
+
+Pass-14
+-------
+
+Pass-14 takes place-9's placement through the tree with the macro rule of tree-10 (8 threads, 25 minutes). The tree holds 11 held-back gates on ``clk`` against 21 on pass-12, and the enables' new slack left the setup repair little to do (225 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree stage, slow corner
+     - pass-12
+     - pass-14
+   * - setup before repair (ps)
+     - -151.0
+     - -139.0
+   * - setup after repair (ps / ns)
+     - -93.6 / -6.9
+     - -25.0 / -0.29
+   * - worst endpoint after repair
+     - ``u_walk.report_any``
+     - ``u_ingress.l_bank``
+   * - hold after repair
+     - met, 23,332 delay cells
+     - met, 23,277 delay cells
+   * - clk with the derates (skew, ps)
+     - 274.3 to 413.2 (138.9)
+     - 259.6 to 390.7 (131.1)
+   * - clk at the fast corner (skew, ps)
+     -
+     - 156.3 to 262.0 (105.7)
+
+The worst endpoint is one of the two families that fell below zero at place-9's placement without a change to their logic. Pass-14's global route was running at the time of this record.
