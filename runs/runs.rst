@@ -247,12 +247,12 @@ One row for each run that decided something. Timing is at the slow corner with t
      - not counted
      - 179,017 placed
    * - `pass-14`_ (RTL of place-9 and its placement, tree-10's macro rule, 8 threads)
-     - clock tree with repairs; global route running at landing
-     - -11.3 placed; -139.0 after the tree before repair (a step gate copy's enable), -25.0 after repair (``u_ingress.l_bank``)
-     - -0.017 placed, -4.7 after the tree before repair, -0.29 after repair
+     - global route, stopped in its repairs at landing
+     - -11.3 placed; -139.0 after the tree before repair (a step gate copy's enable), -25.0 after repair (``u_ingress.l_bank``); -125.4 after global route before its repairs (``u_cache.b_owner_ok``)
+     - -0.017 placed, -4.7 after the tree before repair, -0.29 after repair, -10.0 after global route before its repairs
      - +256.7 after repair
-     - met after 23,277 delay cells
-     - not run
+     - met after 23,277 delay cells; -21.6 after global route before its repairs
+     - none
      - not run
      - 24,679.9 placed
      - 143,009 synthesised, 178,257 placed

@@ -228,4 +228,4 @@ Pass-14 takes place-9's placement through the tree with the macro rule of tree-1
      -
      - 156.3 to 262.0 (105.7)
 
-The worst endpoint is one of the two families that fell below zero at place-9's placement without a change to their logic. Its path is the ingress busy lookup from the skid head register ``head_fields``: 23 cells and 1,042 ps from the register's clock pin, ten of the cells buffers (three for the register's fan-out at its start), and 37 ps of clock against it (launch at 355.6 ps late, capture at 318.3 ps early after the common path's credit). Pass-14's global route was running at the time of this record.
+The worst endpoint is one of the two families that fell below zero at place-9's placement without a change to their logic. Its path is the ingress busy lookup from the skid head register ``head_fields``: 23 cells and 1,042 ps from the register's clock pin, ten of the cells buffers (three for the register's fan-out at its start), and 37 ps of clock against it (launch at 355.6 ps late, capture at 318.3 ps early after the common path's credit). Pass-14's global route (8 threads) ended without overflow at 2,179,102 um, after 18 extra iterations against pass-12's five. Before the stage's repairs setup stood at -125.4 ps (TNS -10.0 ns) at the segment cache's owner check, ``b_owner_ok``, from the walks' select copy across the context array. That family was -96.6 ps on pass-8's routed database and the first RTL change did not fix it. Hold stood at -21.6 ps before the hold cells. The stage's repairs were stopped at landing.
