@@ -775,7 +775,7 @@ Setup is repaired first, on the worst paths only, for at most 40 passes of the r
 
 After detailed routing and fill, an ECO stage repairs hold on the routed block. The block is extracted with OpenRCX in a session of its own, because extraction rewrites the wires in an order that the detailed router then reads as violations (2.6 million on a trial). Both corners read the result, since the kit's extraction rules hold one model. Every register or macro input within 15 ps of failing at either corner gets one to three HB delay cells by the rule used after the tree. Each pin is then timed again with its cells in place, and a chain that leaves it less than 30 ps of setup slack is taken out, because the cells are sized for 2 fF and a macro input of 5 fF adds to the last cell's delay. Fill is removed, the new cells are legalised with every other cell locked and a free site on each side, and the nets whose pins changed lose their wires. Global and detailed routing then run incrementally with the settings of the detailed route stage, followed by the antenna check and fill. Pin access and the router's first passes still cover the whole block, so a round takes about two hours on 4 threads and 28 GB, whatever the number of cells. ``ECO_SKIP=1`` leaves the stage out.
 
-The trunk is every clock net whose loads are all buffers, inverters, clock gates or muxes of the tree. Its wire lies on M6 and M7, apart from pin access over the cells it joins. Skew and insertion delay are measured at every register and macro clock pin at the slow, typical and fast corners, without the derates. Every pin of the tree must switch within 60 ps at each corner in both modes. At most a quarter of the standard cells, taps, fill and decap aside, may be SLVT. ``make checks`` measures all of these on the final database.
+The trunk is every clock net whose loads are all buffers, inverters, clock gates or muxes of the tree. Its wire lies on M6 and M7 and leaves them only through the via stacks down to the pins it joins. Skew and insertion delay are measured at every register and macro clock pin at the slow, typical and fast corners, without the derates. Every pin of the tree must switch within 60 ps at each corner in both modes. At most a quarter of the standard cells, taps, fill and decap aside, may be SLVT. ``make checks`` measures all of these on the final database.
 
 Sizes
 -----

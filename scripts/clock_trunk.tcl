@@ -3,10 +3,9 @@ source [file dirname [info script]]/clock_session.tcl
 set trunk_layers {M6 M7}
 
 # The trunk runs from each clock root to the inputs of the leaf cells, which drive the register and macro clock
-# pins: it is every clock net whose loads are all buffers, inverters, clock gates or muxes of the tree. Wire on
-# another layer fails, except pin access: a segment that lies wholly over a cell of the net, within the reach of
-# the via stack down to its pin.
-set access_margin [$block micronsToDbu 0.5]
+# pins: it is every clock net whose loads are all buffers, inverters, clock gates or muxes of the tree. Its wire
+# leaves M6 and M7 only through via stacks down to the pins it joins, so every wire segment on another layer fails,
+# however short.
 
 proc microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -49,7 +48,6 @@ foreach clock {clk aclk} {
   set counts [dict create trunk 0 leaf 0]
   set unrouted {}
   set strays {}
-  set access 0.0
   set stray_length 0.0
   dict for {name entry} [dict get $network nets] {
     lassign $entry net kind
@@ -60,28 +58,11 @@ foreach clock {clk aclk} {
       lappend unrouted $name
       continue
     }
-    set cells {}
-    foreach iterm [$db_net getITerms] {
-      lappend cells [[$iterm getInst] getBBox]
-    }
     foreach segment [wire_segments $wire] {
       lassign $segment layer x1 y1 x2 y2
       set span [microns [expr {abs($x2 - $x1) + abs($y2 - $y1)}]]
       dict set length $kind $layer [expr {$span + ([dict exists $length $kind $layer] ? [dict get $length $kind $layer] : 0.0)}]
-      if {$kind ne "trunk" || $layer in $trunk_layers} {
-        continue
-      }
-      set over_cell 0
-      foreach box $cells {
-        if {min($x1, $x2) >= [$box xMin] - $access_margin && max($x1, $x2) <= [$box xMax] + $access_margin &&
-            min($y1, $y2) >= [$box yMin] - $access_margin && max($y1, $y2) <= [$box yMax] + $access_margin} {
-          set over_cell 1
-          break
-        }
-      }
-      if {$over_cell} {
-        set access [expr {$access + $span}]
-      } else {
+      if {$kind eq "trunk" && $layer ni $trunk_layers} {
         set stray_length [expr {$stray_length + $span}]
         lappend strays [format "%s %s %.2f um at (%.2f %.2f)" $name $layer $span [microns $x1] [microns $y1]]
       }
@@ -100,9 +81,8 @@ foreach clock {clk aclk} {
   }
   judge [expr {[dict get $counts trunk] > 0}] trunk_nets/$clock "[dict get $counts trunk] trunk nets, [dict get $counts leaf] leaf nets"
   judge [expr {![llength $unrouted]}] routed/$clock "[llength $unrouted] clock nets without wire [lrange $unrouted 0 4]"
-  judge [expr {![llength $strays]}] layers/$clock [format \
-    "%.1f um of trunk wire off %s in %d segments, %.1f um more as pin access %s" \
-    $stray_length [join $trunk_layers " and "] [llength $strays] $access [join [lrange $strays 0 9] "; "]]
+  judge [expr {![llength $strays]}] layers/$clock [format "%.1f um of trunk wire off %s in %d segments %s" \
+    $stray_length [join $trunk_layers " and "] [llength $strays] [join [lrange $strays 0 9] "; "]]
 }
 
 finish "CLOCK TRUNK CHECK"
