@@ -1,9 +1,8 @@
 # OUTLINE
-# The die is the 2:1 bounding box of the L, whose notch our own script cuts out. Synthesised cells (19,092 um2) and
-# macros (18,878 um2) fill 52% of the L's core at W = 426.4 um. W is taken as 426, the nearest multiple of 6, so that
-# W/3 and W/4 fall on half microns, which gives 52.1%.
-export DIE_AREA = 0 0 426 213
-export CORE_AREA = 2.16 2.16 423.84 210.84
+# Fixed at RTL freeze. The die is the 2:1 bounding box of the L, 420 by 210 um, and our own script cuts out its
+# 140 by 105 um notch.
+export DIE_AREA = 0 0 420 210
+export CORE_AREA = 2.16 2.16 417.84 207.84
 export START_UTILIZATION = 52
 
 # HOOKS

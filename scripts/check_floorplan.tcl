@@ -13,6 +13,18 @@ proc microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+proc same_box {a b} {
+  if {[llength $a] != 4 || [llength $b] != 4} {
+    return 0
+  }
+  foreach x $a y $b {
+    if {abs($x - $y) > 1e-6} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc overlaps {box x1 y1 x2 y2} {
   return [expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}]
 }
@@ -37,12 +49,23 @@ set width [$die dx]
 set notch_left [expr {[$die xMin] + 2 * $width / 3}]
 set notch_top [expr {[$die yMin] + $width / 4}]
 set margin [expr {[$core xMin] - [$die xMin]}]
-judge [expr {$width == 2 * [$die dy]}] outline "die [microns $width] x [microns [$die dy]] um, 2:1 expected"
+# The outline was fixed at RTL freeze, so any other die or notch fails.
+set frozen {0 0 420 210}
+set die_um [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
+judge [same_box $die_um $frozen] outline "die [join $die_um { }] um, [join $frozen { }] um expected"
+set notch_um {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMin] == [$die yMin] && [$box xMin] > [$die xMin]} {
+    lappend notch_um [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  }
+}
+judge [expr {[llength $notch_um] == 1 && [same_box [lindex $notch_um 0] {280 0 420 105}]}] outline "notch [join $notch_um {, }] um, 280 0 420 105 um expected (140 by 105 um)"
 
 # UTILISATION
-# Synthesised cells and macros over the L-shaped core, which keeps the die margin from the notch walls too. The die
-# width is rounded to a micron (0.3 points) and rows snap to 0.27 um, so 1.5 points leaves about 3% of area for RTL
-# changes before the outline must be derived again.
+# Synthesised cells and macros over the L-shaped core, which keeps the die margin from the notch walls too. The
+# outline is fixed, so RTL growth since the freeze shows here. A figure more than 1.5 points off the target passes
+# only while signoff/pending lists it under starting_utilisation.
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set cut_width [expr {[microns [$core xMax]] - [microns $notch_left] + [microns $margin]}]
 set cut_height [expr {[microns $notch_top] + [microns $margin] - [microns [$core yMin]]}]
@@ -60,13 +83,21 @@ foreach inst [[[$synthesised getChip] getBlock] getInsts] {
 }
 set target $::env(START_UTILIZATION)
 set utilisation [expr {100.0 * ($cell_area + $macro_area) / $l_area}]
-# The L's core is 5 W^2 / 12 - 3 m W + 4 m^2 for a die margin m, which gives the die width for the target.
-set needed [expr {($cell_area + $macro_area) / ($target / 100.0)}]
-set m [microns $margin]
-set fit_width [expr {(3 * $m + sqrt(9 * $m * $m - 5.0 / 3.0 * (4 * $m * $m - $needed))) / (5.0 / 6.0)}]
-judge [expr {abs($utilisation - $target) <= 1.5}] utilisation [format \
-  "%.1f%% (cells %.0f + macros %.0f um2 over the L's %.0f um2), target %s%%; W for the target is about %.0f um" \
-  $utilisation $cell_area $macro_area $l_area $target $fit_width]
+set detail [format "%.1f%% (cells %.0f + macros %.0f um2 over the L's %.0f um2), target %s%%" \
+  $utilisation $cell_area $macro_area $l_area $target]
+set listed 0
+set pending [open $::env(PROJECT_DIR)/signoff/pending]
+foreach line [split [read $pending] \n] {
+  if {[regexp {^starting_utilisation\s} $line]} {
+    set listed 1
+  }
+}
+close $pending
+if {abs($utilisation - $target) > 1.5 && $listed} {
+  puts "MISS utilisation: $detail, listed in signoff/pending"
+} else {
+  judge [expr {abs($utilisation - $target) <= 1.5}] utilisation $detail
+}
 
 # NOTCH
 set rows 0

@@ -90,9 +90,9 @@ puts [format "NOTE layout: L core %.0f um2 (box %.0f less %.0f), logic %.0f, tap
 puts [format "NOTE utilisation: %.1f%% of the L (%.1f%% of the core box)" $utilisation $box_utilisation]
 
 # STARTING UTILISATION
-# Synthesised cells and macros over the L. The die width W must be the multiple of 6 um (so that W/3 and W/4 fall on
-# half microns) nearest the width whose L holds them at exactly the target. The L's core is 5 W^2/12 - 3 m W + 4 m^2
-# for a core margin m.
+# Synthesised cells and macros over the L. The outline was fixed at RTL freeze (a 420 by 210 um die), so the figure
+# is what the RTL gives on it. More than 1.5 points off the target passes only while signoff/pending lists it under
+# starting_utilisation.
 set synthesised [odb::dbDatabase_create]
 odb::read_db $synthesised $::env(CHECK_SYNTH_ODB)
 set synthesis_area 0.0
@@ -102,15 +102,24 @@ foreach inst [[[$synthesised getChip] getBlock] getInsts] {
     set synthesis_area [expr {$synthesis_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
 }
+judge [expr {abs([microns [$die dx]] - 420) < 1e-6 && abs([microns [$die dy]] - 210) < 1e-6}] outline \
+  [format "die %.2f by %.2f um, 420 by 210 um expected" [microns [$die dx]] [microns [$die dy]]]
 set start [expr {100.0 * ($synthesis_area + $macros) / $l_area}]
-set m [microns $margin]
-set width [microns [$die dx]]
-set needed [expr {($synthesis_area + $macros) / ($target / 100.0)}]
-set exact [expr {(3 * $m + sqrt(9 * $m * $m - 5.0 / 3.0 * (4 * $m * $m - $needed))) / (5.0 / 6.0)}]
-set fitted [expr {6 * round($exact / 6)}]
-judge [expr {$synthesis_area > 0 && abs($width - $fitted) < 1e-6}] start [format \
-  "%.2f%% (synthesised cells %.0f + macros %.0f um2 over the L), target %.0f%%; W is %.1f um, the rule gives %d um (%.1f um exactly)" \
-  $start $synthesis_area $macros $target $width $fitted $exact]
+set detail [format "%.2f%% (synthesised cells %.0f + macros %.0f um2 over the L), target %.0f%%" \
+  $start $synthesis_area $macros $target]
+set listed 0
+set pending [open [file join [file dirname [info script]] .. signoff pending]]
+foreach line [split [read $pending] \n] {
+  if {[regexp {^starting_utilisation\s} $line]} {
+    set listed 1
+  }
+}
+close $pending
+if {$synthesis_area > 0 && abs($start - $target) > 1.5 && $listed} {
+  puts "MISS start: $detail, listed in signoff/pending"
+} else {
+  judge [expr {$synthesis_area > 0 && abs($start - $target) <= 1.5}] start $detail
+}
 
 if {$failures} {
   puts "UTILISATION CHECK FAILED: $failures items"

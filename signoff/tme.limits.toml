@@ -2,6 +2,9 @@ kind = "block"
 kit = "asap7"
 cells = 100000
 
+# OUTLINE
+# Fixed at RTL freeze (commit c2525c7): a 420 by 210 um die, an L whose southeast notch is 140 by 105 um.
+
 [limits]
 ir_drop_pct = 2.0
 
