@@ -1,7 +1,7 @@
 TME integration views
 =====================
 
-TME is delivered to the NIC top level as one flat hard block, ``tme``, on an L-shaped outline of 426 by 213 um. The south-east corner of its bounding box, 142 um wide and 106.5 um tall, is a notch that belongs to the receive header parser. The top level receives the layout, the netlist, the extracted parasitics, a timing abstract per corner and the pin order. All of them are made from the final database by ``make handoff`` and written to ``build/handoff``, together with a manifest of their sizes and SHA-1 sums.
+TME is delivered to the NIC top level as one flat hard block, ``tme``, on an L-shaped outline of 420 by 210 um. The south-east corner of its bounding box, 140 um wide and 105 um tall, is a notch that belongs to the receive header parser. The top level receives the layout, the netlist, the extracted parasitics, a timing abstract per corner and the pin order. All of them are made from the final database by ``make handoff`` and written to ``build/handoff``, together with a manifest of their sizes and SHA-1 sums.
 
 Views
 -----
