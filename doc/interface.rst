@@ -166,7 +166,7 @@ Arrival and completion ports are on ``clk``. AXI ports are on ``aclk``. Every ha
      - 5, 2
      - Write ID (ignored) and response
 
-Reads use IDs 0 to 31, and the host may return them in any order across IDs. Beats of one read return in order. Writes all use ID 0, so their responses return in issue order. A response other than OKAY (SLVERR or DECERR) on any beat of a read, or on a write, is an error. The block keeps ``m_axi_rready`` and ``m_axi_bready`` low only while its own return buffers are full.
+Reads use IDs 0 to 31, and the host may return them in any order across IDs. Beats of one read return in order. Writes all use ID 0, so their responses return in issue order. A response other than OKAY (SLVERR or DECERR) on any beat of a read, or on a write, is an error. The block keeps ``m_axi_rready`` and ``m_axi_bready`` low only while its own return buffers are full, and while the host side is in reset, which lasts up to 4 ``aclk`` cycles after ``aresetn`` rises.
 
 Host memory layout
 ------------------
@@ -223,7 +223,7 @@ An arrival matches an entry when the entry's valid bit is set and
 * the sources are equal or the entry's any-source bit is set,
 * the contexts are equal or the entry's any-context bit is set.
 
-The first matching entry in list order wins: blocks in chain order, and entries 0 to 3 within a block. The matched entry is consumed, which clears its valid bit in the block's link word in host memory.
+The first matching entry in list order wins: blocks in chain order, and entries 0 to 3 within a block. The matched entry is consumed, which clears its valid bit in the block's link word in host memory, unless the consume empties the block, which is then unlinked with its own link word left as it was.
 
 Arrival stream format
 ---------------------
@@ -309,7 +309,7 @@ Completion format
    * - 3
      - The walk needed host data while the host side was in reset
 
-An arrival gets match, no match or error. An arrival on a list that is marked failed gets error 1 whether or not the list is set up, and an arrival on a set-up list with no blocks gets no match. A configuration packet gets done or error (code 0 for an append to a list that is not set up, code 1 for an append to a failed list). Set-up and flush are always done.
+An arrival gets match, no match or error. An arrival on a list that is marked failed gets error 1 whether or not the list is set up, and an arrival on a set-up list with no blocks gets no match. A configuration packet gets done or error (code 0 for an append to a list that is not set up, code 1 for an append to a failed list). An append to a list that is both failed and not set up gets code 0. Set-up and flush are always done.
 
 Ordering and outcomes
 ---------------------
@@ -322,12 +322,12 @@ The block gives one completion for every item accepted on the arrival stream, ex
 * A configuration packet takes effect after every earlier item on its list and before every later one. An append therefore serves arrivals accepted after it, even in the same cycle as its completion.
 * A done completion is given only after the responses to every link-word write issued before it, its own included, have returned. Software may reuse the memory of an unlinked or flushed block once a later done completion on the same list has been received.
 * A receive handle is returned at most once, and only while its entry is valid in host memory, unless that memory was changed by software while linked.
-* A list is marked failed when a write of one of its link words returns an error, or when a host reset is taken with one of its link-word writes outstanding. From then, until the next set-up of that list, every arrival on it gets error code 1. An arrival that had already started its walk when the flag was set completes normally, unless its walk then needs a block from host memory, in which case it ends with error code 1. A write error that returns after a later set-up of the same list marks the newly set-up list failed. A walk that meets a tail link word that the failed write should have changed ends with error code 1.
+* A list is marked failed when a write of one of its link words returns an error, or when a host reset is taken with one of its link-word writes outstanding. From then, until the next set-up of that list, every arrival on it gets error code 1. The flag holds for every arrival accepted 7 ``clk`` cycles or more after the error response, and one accepted earlier may or may not see it. An arrival that had already started its walk when the flag was set completes normally, unless its walk then needs a block from host memory, in which case it ends with error code 1. A write error that returns after a later set-up of the same list marks the newly set-up list failed. A walk that meets a tail link word that the failed write should have changed ends with error code 1.
 
 AXI requests are ordered as follows.
 
 * At most 32 reads are outstanding, one for each ID, and at most one for any block address.
-* A read of a block is never issued while a write of that block's link word is outstanding, and a write of a block's link word is never issued while a read of that block is outstanding. A write that waits for the address handshake counts as outstanding.
+* A read of a block is never issued while a write of that block's link word is outstanding, and a write of a block's link word is never issued while a read of that block is outstanding. A read is outstanding from the first cycle of ``m_axi_arvalid`` until its last R beat, and a write from the first cycle of ``m_axi_awvalid`` until its B response.
 * Writes are issued in the order in which the engine decides them, at most 32 outstanding.
 
 Back-pressure
@@ -351,7 +351,7 @@ Each clock domain has its own reset. Both resets are asynchronous inputs, and ea
      - Drops every walk, parked item, queued completion and cache content, and clears all list state (all lists not set up and not failed). ``arr_ready`` and ``cpl_valid`` are low from the first ``clk`` edge of the synchronised reset. After release, ``arr_ready`` stays low for the list-state sweep (256 cycles) and until the host side has drained its outstanding AXI transactions.
    * - ``aresetn``
      - 4 ``aclk`` cycles
-     - Resets the AXI master and both ends of every clock-crossing buffer. All AXI valid and ready outputs are low from the first ``aclk`` edge of the synchronised reset. Outstanding reads and writes are forgotten. Walks that wait for host data end with error code 3, and each list with a link-word write outstanding, or decided while the host side is in reset, is marked failed. Walks on cached blocks go on.
+     - Resets the AXI master and both ends of every clock-crossing buffer. All AXI valid and ready outputs are low from the first ``aclk`` edge of the synchronised reset. Outstanding reads and writes are forgotten. Walks that wait for host data end with error code 3, and each list with a link-word write outstanding, or decided while the host side is in reset, is marked failed. A write whose response has been taken but not yet passed to the core side may or may not mark its list failed. Walks on cached blocks go on.
    * - both
      - 4 cycles of each clock
      - As a core reset, with nothing to drain.

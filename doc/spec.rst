@@ -309,7 +309,7 @@ Configuration packets run in ingress, in order with the walks on their list. Set
 Hit latency
 ~~~~~~~~~~~
 
-A hit on an idle list, with the match in the head slot, runs as follows (edge 0 accepts the arrival into the input register).
+A hit on an idle list, with the match in the head slot, runs as follows (edge 0 accepts the arrival into the input register, which is the arrival's port transfer unless the skid buffer holds it behind an earlier item).
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +336,7 @@ That is seven cycles from acceptance to ``cpl_valid``, against the required eigh
 Throughput
 ~~~~~~~~~~
 
-Per arrival the slot port spends one cycle for each block compared, one for each entry macro 7 write, and a quarter of a fill (a block holds four entries). List state costs one read per arrival and a write only when the row changes, on two banks. The sustained workload spreads arrivals over 64 lists with matches evenly in the first and second cached slot. It costs 1.5 compare cycles, 0.25 fill cycles and 0.125 entry macro 7 writes (half of the emptied blocks are second blocks, whose predecessor's link word is rewritten), 1.875 slot-port cycles per arrival against the goal of 2.0.
+Per arrival the slot port spends one cycle for each block compared, one for each entry macro 7 write, and a quarter of a fill (a block holds four entries). List state costs one read per arrival and a write only when the row changes, on two banks. The sustained workload spreads arrivals over 64 lists of 16 blocks with matches evenly in the first and second cached slot, with reads answered after 20 to 60 ``aclk`` cycles. It costs 1.5 compare cycles, 0.25 fill cycles and 0.125 entry macro 7 writes (half of the emptied blocks are second blocks, whose predecessor's link word is rewritten), 1.875 slot-port cycles per arrival against the goal of 2.0.
 
 Measured on the bench's workload (run ``test=workload``), the slot port spends 1.99 cycles per arrival and is busy in 96% of cycles. Fills run at 0.37 per arrival instead of 0.25, because blocks that are read ahead are also replaced and read again, and a refresh after an append costs a fill of its own. Ingress takes a new arrival every two cycles while restarts run between them, so the sustained rate is set by the slot port and the free contexts. The goal of 2.0 is missed by a few percent (2.03 to 2.12 over four seeds).
 
