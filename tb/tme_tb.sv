@@ -172,6 +172,8 @@ module tme_tb;
   longint completions;
   bit     record_arrivals;
   longint arrival_cycles[$];
+  int     rate_list;
+  longint completion_cycles[$];
   longint last_accept_cycle [LISTS];
   int     same_list_gap [8];
   int     probe_list;
@@ -675,6 +677,7 @@ module tme_tb;
       if (trace) $display("%0.3f complete %s", now, describe_completion(cpl_data));
       model.complete(cpl_data, now, cpl_presented_time);
       completions++;
+      if (int'(cpl_data[120:112]) == rate_list) completion_cycles.push_back(clk_cycle);
     end
     cpl_last_waiting = cpl_valid === 1'b1 && !cpl_ready;
     cpl_last_data = cpl_data;
@@ -1071,6 +1074,60 @@ module tme_tb;
     bench::memory_defaults();
   endtask
 
+  // One uncached list of fifty blocks, every arrival matching in the current head block, on the fastest host.
+  // Completions of one list leave in order, so their spacing gives the list's rate, while acceptance runs
+  // ahead into the park store.
+  task automatic single_list_stream();
+    int list;
+    block_t blocks [$];
+    int reads_before [$];
+    int reads;
+    int walked;
+    int twice;
+    real rate;
+    core_reset(4, 0);
+    bench::memory_defaults();
+    memory.read_latency_min = 1;
+    memory.read_latency_max = 1;
+    memory.write_latency_min = 1;
+    memory.write_latency_max = 3;
+    list = 232;
+    bench::build_list(list, 50);
+    quiet_check();
+    blocks = model.lists[list].blocks;
+    foreach (blocks[b]) reads_before.push_back(memory.times_read(blocks[b]));
+
+    rate_list = list;
+    completion_cycles.delete();
+    for (int i = 0; i < 180; i++) bench::send_key(list, bench::take_claim(list, 0), 0, STATUS_MATCH);
+    wait_list_done(list);
+    rate_list = -1;
+
+    reads = 0;
+    twice = 0;
+    foreach (blocks[b]) begin
+      int count;
+      count = memory.times_read(blocks[b]) - reads_before[b];
+      reads += count;
+      if (count > 1) twice++;
+    end
+    walked = blocks.size() - model.lists[list].blocks.size();
+    $display("one uncached list: %0d blocks emptied, %0d host reads, %0d blocks read more than once", walked, reads,
+             twice);
+    if (twice != 0) bench::fail($sformatf("one uncached list: %0d blocks read more than once", twice));
+    if (completion_cycles.size() != 180) begin
+      bench::fail($sformatf("one uncached list: %0d completions recorded, expected 180", completion_cycles.size()));
+    end else begin
+      rate = real'(completion_cycles[162] - completion_cycles[18]) / 144.0;
+      $display("FIGURE single_list_stream_cycles_per_arrival %0.3f", rate);
+      // The specification's one arrival every six or seven cycles
+      if (rate > 7.0)
+        bench::fail($sformatf("one uncached list at %0.3f cycles per arrival, the ceiling is 7", rate));
+    end
+    quiet_check();
+    bench::memory_defaults();
+  endtask
+
   task automatic test_latency();
     int worst;
     int loaded;
@@ -1206,6 +1263,7 @@ module tme_tb;
 
     arrival_pairs();
     read_ahead_beside_held_read();
+    single_list_stream();
   endtask
 
   // DIRECTED HAZARDS
@@ -1860,6 +1918,175 @@ module tme_tb;
     bench::memory_defaults();
   endtask
 
+  // EMPTIED BLOCKS UNDER READ-AHEAD
+  // Four arrivals back to back empty an uncached head X, and a fifth takes entry 1 of its successor Y. The
+  // fill of X reads Y ahead, and each host latency moves the emptying of X to another point of Y's read,
+  // staging and fill. Y must then be read once, and the fifth walk reads neither X nor Y.
+  task automatic emptied_head();
+    string summary;
+    string misses;
+    core_reset(4, 0);
+    bench::memory_defaults();
+    memory.write_latency_min = 1;
+    memory.write_latency_max = 3;
+    summary = "";
+    misses = "";
+    for (int latency = 1; latency <= 8; latency++) begin
+      int list;
+      block_t blocks [3];
+      key_t head_keys [4];
+      key_t next_key;
+      int reads [3];
+      int logged;
+      int fifth_reads;
+      list = 220 + latency;
+      memory.read_latency_min = latency;
+      memory.read_latency_max = latency;
+      blocks[0] = bench::write_block(list, 4'hf, STYLE_UNIQUE);
+      foreach (head_keys[k]) head_keys[k] = made_keys[k];
+      blocks[1] = bench::write_block(list, 4'hf, STYLE_UNIQUE);
+      next_key = made_keys[1];
+      blocks[2] = bench::write_block(list, 4'hf, STYLE_UNIQUE);
+      bench::send_setup(list, blocks[0], 4'hf);
+      bench::send_append(list, blocks[1], 4'hf);
+      bench::send_append(list, blocks[2], 4'hf);
+      wait_list_done(list);
+      foreach (reads[b]) reads[b] = memory.times_read(blocks[b]);
+
+      foreach (head_keys[k]) bench::send_key(list, head_keys[k], 0, STATUS_MATCH, k);
+      bench::send_key(list, next_key, 0, STATUS_MATCH, 1);
+      while (queued[list] != 0 || model.outstanding(list) > 1) @(posedge clk);
+      memory.log_reads = 1;
+      logged = memory.read_log.size();
+      wait_list_done(list);
+      memory.log_reads = 0;
+      quiet_check();
+
+      // Reads of the round
+      fifth_reads = 0;
+      for (int i = logged; i < memory.read_log.size(); i++)
+        if (memory.read_log[i] == blocks[0] || memory.read_log[i] == blocks[1]) fifth_reads++;
+      foreach (reads[b]) reads[b] = memory.times_read(blocks[b]) - reads[b];
+      summary = {summary, $sformatf(" %0d/%0d/%0d", reads[0], reads[1], reads[2])};
+      if (reads[0] != 1 || reads[1] != 1 || reads[2] > 1 || fifth_reads != 0)
+        misses = {misses, $sformatf(" %0d aclk (%0d, %0d, %0d, fifth walk %0d)", latency, reads[0], reads[1],
+                                    reads[2], fifth_reads)};
+      bench::send_flush(list);
+      quiet_check();
+    end
+    memory.read_log.delete();
+    $display("emptied head, reads of X/Y/Z at read latencies of 1 to 8 aclk:%s", summary);
+    if (misses != "")
+      bench::fail($sformatf("emptied head: reads of X, Y and Z, and of X or Y by the fifth walk, at latency%s", misses));
+    bench::memory_defaults();
+  endtask
+
+  // An arrival empties a middle block Y while the read-ahead of its successor Z is out at the host or
+  // staged, and a later walk matches in Z. The walks pass one or two blocks with valid entries before Y. On
+  // a cold list the fill of Y chases Z two or three deep. After an append the walk refreshes Y, and that
+  // fill chases Z one deep. Z is held at the host until Y is emptied, or returned after 2 to 36 aclk, which
+  // moves its return, staging and fill across the emptying step.
+  task automatic emptied_middle();
+    int once;
+    int out_at_empty;
+    string misses;
+    bench::memory_defaults();
+    memory.read_latency_min = 4;
+    memory.read_latency_max = 4;
+    memory.write_latency_min = 1;
+    memory.write_latency_max = 3;
+    once = 0;
+    out_at_empty = 0;
+    misses = "";
+    for (int round = 0; round < 24; round++) begin
+      int list;
+      int kind;
+      bit hold;
+      bit behind;
+      int latency;
+      string shape;
+      string timing;
+      block_t blocks [$];
+      block_t middle, next;
+      key_t middle_keys [2];
+      key_t next_key;
+      int reads_before [$];
+      int reads [$];
+      bit out;
+      bit repeated;
+      string counts;
+      list = 232 + round;
+      kind = round % 3;
+      hold = round < 6;
+      behind = round % 2 == 0;
+      latency = hold ? 1000000 : 2 + 2 * (round - 6);
+      shape = kind == 2 ? "refresh" : (kind == 1 ? "two ahead" : "one ahead");
+      timing = hold ? "held" : $sformatf("at %0d aclk", latency);
+
+      // Blocks ahead of Y, Y with two valid entries, Z and its successor
+      blocks.push_back(bench::write_block(list, 4'hf, STYLE_UNIQUE));
+      if (kind == 1) blocks.push_back(bench::write_block(list, 4'hf, STYLE_UNIQUE));
+      middle = bench::write_block(list, 4'b0011, STYLE_UNIQUE);
+      middle_keys[0] = made_keys[0];
+      middle_keys[1] = made_keys[1];
+      blocks.push_back(middle);
+      bench::send_setup(list, blocks[0], 4'hf);
+      for (int b = 1; b < blocks.size(); b++)
+        bench::send_append(list, blocks[b], blocks[b] == middle ? 4'b0011 : 4'hf);
+      if (kind == 2) begin
+        bench::send_key(list, bench::miss_key(), 0, STATUS_NO_MATCH);
+        wait_list_done(list);
+      end
+      next = bench::write_block(list, 4'hf, STYLE_UNIQUE);
+      next_key = made_keys[2];
+      blocks.push_back(next);
+      blocks.push_back(bench::write_block(list, 4'hf, STYLE_UNIQUE));
+      bench::send_append(list, next, 4'hf);
+      bench::send_append(list, blocks[blocks.size() - 1], 4'hf);
+      wait_list_done(list);
+      memory.read_latency_of[next] = latency;
+      foreach (blocks[b]) reads_before.push_back(memory.times_read(blocks[b]));
+
+      // Y emptied while Z is read
+      bench::send_key(list, middle_keys[0], 0, STATUS_MATCH, 0);
+      wait_read_issued(next);
+      bench::send_key(list, middle_keys[1], 0, STATUS_MATCH, 1);
+      if (behind) bench::send_key(list, next_key, 0, STATUS_MATCH, 2);
+      while (queued[list] != 0 || model.outstanding(list) > int'(behind)) @(posedge clk);
+      out = memory.read_pending(next);
+      if (out) out_at_empty++;
+      if (hold) begin
+        if (!out) bench::fail($sformatf("list %0d: the read of Z returned before Y was emptied", list));
+        memory.release_read(next, 1);
+      end
+      memory.read_latency_of.delete(next);
+      quiet_check();
+      if (!behind) begin
+        bench::send_key(list, next_key, 0, STATUS_MATCH, 2);
+        quiet_check();
+      end
+
+      // Z once, no block twice
+      repeated = 0;
+      counts = "";
+      foreach (blocks[b]) begin
+        reads.push_back(memory.times_read(blocks[b]) - reads_before[b]);
+        counts = {counts, $sformatf(" %0d", reads[b])};
+        if (reads[b] > 1) repeated = 1;
+      end
+      if (reads[blocks.size() - 2] == 1 && !repeated) once++;
+      else misses = {misses, $sformatf(", %s with Z %s (%s)", shape, timing, counts.substr(1, counts.len() - 1))};
+      bench::send_flush(list);
+      quiet_check();
+    end
+    $display("emptied middle block: Z read once in %0d of 24 rounds, out at the host when Y was emptied in %0d",
+             once, out_at_empty);
+    if (misses != "")
+      bench::fail($sformatf("emptied middle block: Z not read once or a block read twice (reads in list order)%s",
+                            misses));
+    bench::memory_defaults();
+  endtask
+
   task automatic test_hazards();
     same_list_spacing();
     replacement();
@@ -1877,6 +2104,8 @@ module tme_tb;
     read_ahead_across_flush();
     read_ahead_after_setup();
     refill_under_write();
+    emptied_head();
+    emptied_middle();
   endtask
 
   // AXI ERRORS AND ORDER
@@ -3318,6 +3547,7 @@ module tme_tb;
     items_accepted = 0;
     completions = 0;
     record_arrivals = 0;
+    rate_list = -1;
     probe_list = -1;
     probe_accept_cycle = -1;
     most_outstanding = 0;
