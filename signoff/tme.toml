@@ -86,3 +86,6 @@ scheme = "qualified"
 from = ["u_host.u_*_fifo.storage"]
 reason = "FIFO words are read only below the synchronised write pointer, so a word is stable for at least two cycles of the reading clock before it is used"
 
+[[goal]]
+figure = "bench_second_slot_cycles_per_arrival"
+max = 2.5
