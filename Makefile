@@ -9,6 +9,7 @@ include model/model.mk
 include scripts/scan.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/rates.mk
 
 .PHONY: help bench mutants coverage early ci signoff
 
@@ -21,6 +22,7 @@ help:
 	@echo "make early      signoff --early on the placed database"
 	@echo "make ci         what CI runs"
 	@echo "make model      Murphi models (outside CI)"
+	@echo "make rates      workload rate by list length and host read latency (outside CI)"
 	@echo "make signoff    GDS, the whole sign-off run and our own checks (hours)"
 	@echo "make handoff    GDS, netlists, LEF, SPEF, SDC, Liberty and pin order in build/handoff (handoff-check reads them)"
 

@@ -953,6 +953,11 @@ module tme_tb;
     warm = 256;
     measured = 3000;
     if (64 * 4 * (blocks - 1) < warm + measured + 1) measured = 64 * 4 * (blocks - 1) - warm - 1;
+    if (measured < 256) begin
+      bench::fail($sformatf("lists of %0d blocks leave %0d arrivals to measure, at least 256 are needed", blocks,
+                            measured));
+      return;
+    end
 
     // Every append's completion waits for its link-word write, so long lists take longer to build.
     for (int l = 0; l < 64; l++) bench::build_list(l, blocks);
