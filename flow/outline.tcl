@@ -35,3 +35,12 @@ foreach layer [[ord::get_db_tech] getLayers] {
     odb::dbObstruction_create $block $layer $notch_left [$die yMin] [$die xMax] $notch_top
   }
 }
+
+# INNER CORNER
+# Every wire between the two arms passes the notch's inner corner, and the arrival and completion pin rows end there.
+# Global routing of pass-17 kept 64 overflows, all in the gcells within 12 um of the corner. A partial
+# blockage holds cells there to half density, so that the tracks round the corner carry those wires.
+set relief [odb::dbBlockage_create $block [expr {$core_notch_left - [$block micronsToDbu 12]}] \
+  [expr {$notch_top - [$block micronsToDbu 6]}] [expr {$notch_left + [$block micronsToDbu 6]}] \
+  [expr {$core_notch_top + [$block micronsToDbu 24]}]]
+$relief setMaxDensity 50

@@ -4,6 +4,8 @@
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
+# Pass-17 still had 31 overflows after the stock 30 congestion iterations, falling by about ten each five.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export HOLD_REPAIR_ITERATIONS ?= 0
 
