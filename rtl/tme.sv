@@ -151,6 +151,7 @@ module tme #(
   logic [7:0]    fill_pred_slot;
   logic          victim_valid;
   logic [7:0]    victim_slot;
+  logic          fill_wait;
 
   // STEP PIPELINE
   logic [8:0]   a_list;
@@ -179,6 +180,10 @@ module tme #(
   logic                       upd_mask_valid;
   logic [3:0]                 upd_mask;
   logic                       upd_free;
+  logic                       upd_emptied;
+  logic                       upd_join;
+  logic [CTX_BITS-1:0]        upd_ctx;
+  logic                       join_missed;
   logic                       upd_pin_valid;
   logic [7:0]                 upd_pin_slot;
   logic                       upd_relink_valid;
@@ -367,6 +372,7 @@ module tme #(
     .e7_next_valid     (e7_next_valid),
     .fill_req          (fill_req),
     .victim_valid      (victim_valid),
+    .fill_wait         (fill_wait),
     .fill_grant        (fill_grant),
     .a_list            (a_list),
     .a_addr            (a_addr),
@@ -390,6 +396,10 @@ module tme #(
     .upd_mask_valid    (upd_mask_valid),
     .upd_mask          (upd_mask),
     .upd_free          (upd_free),
+    .upd_emptied       (upd_emptied),
+    .upd_join          (upd_join),
+    .upd_ctx           (upd_ctx),
+    .join_missed       (join_missed),
     .upd_pin_valid     (upd_pin_valid),
     .upd_pin_slot      (upd_pin_slot),
     .upd_relink_valid  (upd_relink_valid),
@@ -448,6 +458,7 @@ module tme #(
     .unfill_slot     (unfill_slot),
     .victim_valid    (victim_valid),
     .victim_slot     (victim_slot),
+    .fill_wait       (fill_wait),
     .a_list          (a_list),
     .a_addr          (a_addr),
     .a_at_tail       (a_at_tail),
@@ -525,6 +536,10 @@ module tme #(
     .b_prev_valid     (b_prev_valid),
     .b_prev_slot      (b_prev_slot),
     .upd_free         (upd_free),
+    .upd_emptied      (upd_emptied),
+    .upd_join         (upd_join),
+    .upd_ctx          (upd_ctx),
+    .join_missed      (join_missed),
     .upd_relink_valid (upd_relink_valid),
     .upd_relink_slot  (upd_relink_slot),
     .fill_req         (fill_req),

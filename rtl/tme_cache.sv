@@ -28,6 +28,7 @@ module tme_cache #(
   input  logic [7:0]                 unfill_slot,
   output logic                       victim_valid,
   output logic [7:0]                 victim_slot,
+  output logic                       fill_wait,       // the fill's predecessor is the slot in cycle B
   input  logic [8:0]                 a_list,
   input  logic [56:0]                a_addr,
   input  logic                       a_at_tail,
@@ -117,7 +118,7 @@ module tme_cache #(
   // request, so that it does not wait on the grant's fan-out to the slot state.
   assign fill_write = fill_grant;
   assign fill_linked = fill_grant & fill_link;
-  assign macro_fill = fill_ready & victim_valid & !launch_head & !e7_grant;
+  assign macro_fill = fill_ready & victim_valid & !launch_head & !e7_grant & !fill_wait;
   assign entry_ce = port_read | macro_fill;
   assign entry_7_ce = entry_ce | e7_grant;
   assign entry_7_we = macro_fill | e7_grant;
@@ -288,6 +289,22 @@ module tme_cache #(
       b_valid <= a_valid;
     end
   end
+
+  // A fill behind the slot of the walk in cycle B waits a cycle, because that walk may free the
+  // slot, join the read or ask for it again. The compare is made in cycle A, so that the grant
+  // takes one more register.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      fill_wait <= 1'b0;
+    end else begin
+      fill_wait <= a_valid & fill_pred_valid & (fill_pred_slot == a_slot);
+    end
+  end
+
+`ifndef SYNTHESIS
+  fill_wait_check: assert property (@(posedge clk) disable iff (core_rst)
+    fill_ready && b_valid && fill_pred_valid && fill_pred_slot == b_slot |-> fill_wait);
+`endif
 
   // SLOT STATE
   always_ff @(posedge clk) begin

@@ -33,6 +33,10 @@ module tme_readeng #(
   input  logic                b_prev_valid,
   input  logic [7:0]          b_prev_slot,
   input  logic                upd_free,
+  input  logic                upd_emptied,     // the freed block leaves its list
+  input  logic                upd_join,
+  input  logic [CTX_BITS-1:0] upd_ctx,
+  output logic                join_missed,
   input  logic                upd_relink_valid,
   input  logic [7:0]          upd_relink_slot,
   output logic                fill_req,
@@ -169,6 +173,12 @@ module tme_readeng #(
   logic [TAGS-1:0]     free_select;      // one-hot of free_row, zero without one
   logic [5:0]          tags_used;
   logic [TAGS-1:0]     pred_changed;
+  logic [TAGS-1:0]     behind;           // predecessor is the slot in cycle B
+  logic [TAGS-1:0]     moved;            // goes behind the emptied block's predecessor
+  logic [TAGS-1:0]     joinable;
+  logic [TAGS-1:0]     joined;           // the walk in cycle B waits for it, one-hot
+  logic [7:0]          next_pred_slot [TAGS];
+  logic [TAGS-1:0]     next_pred_valid;
   logic [TAGS-1:0]     row_open;         // row gate, a superset of its allocation
   logic [TAGS-1:0]     written;
   logic [56:0]         accept_addr;      // copy of the unlink unit's accept register
@@ -221,9 +231,13 @@ module tme_readeng #(
   logic [511:0]    stage_low;        // beat 0, bytes 0 to 63
   logic [511:0]    stage_high;
 
+  function automatic logic slot_rewritten(input logic [7:0] slot);
+    slot_rewritten = (upd_relink_valid & (upd_relink_slot == slot)) | (fill_grant & (victim_slot == slot))
+                   | (unfill_valid & (unfill_slot == slot));
+  endfunction
+
   function automatic logic slot_changed(input logic [7:0] slot);
-    slot_changed = (upd_free & (b_slot == slot)) | (upd_relink_valid & (upd_relink_slot == slot))
-                 | (fill_grant & (victim_slot == slot)) | (unfill_valid & (unfill_slot == slot));
+    slot_changed = (upd_free & (b_slot == slot)) | slot_rewritten(slot);
   endfunction
 
   function automatic logic list_cleared(input logic [8:0] list);
@@ -480,9 +494,44 @@ module tme_readeng #(
     end
   end
 
+  // JOINS IN CYCLE B
+  // A walk that moves on to a block that is not cached, or that empties the head ahead of
+  // such a block, joins in its cycle B the read that is out behind its slot, if that read can
+  // still link. A request through the request register could find the row gone, when the block
+  // is filled before the search, and read it a second time. The lowest such row is joined, and
+  // the walk learns a cycle later whether it joined any.
+  //
+  // A block that a walk empties leaves its list with its successor unchanged, so the read
+  // behind it is kept. Behind an emptied middle block it moves to the predecessor, whose entry
+  // macro 7 write in the same cycle clears only the rows that were behind it before. Behind an
+  // emptied head it loses its predecessor. Every other row behind a freed slot is dropped, and
+  // so is a request that has not reached the table.
   always_comb begin
     for (int r = 0; r < TAGS; r++) begin
-      pred_changed[r] = (row_pred_valid[r] & slot_changed(row_pred_slot[r])) | list_cleared(row_list[r]);
+      behind[r] = row_valid[r] & row_pred_valid[r] & (row_pred_slot[r] == b_slot);
+      moved[r] = behind[r] & upd_emptied & upd_relink_valid;
+      joinable[r] = behind[r] & upd_join & row_link_allowed[r] & !row_blocking[r] & !row_waiting[r]
+                  & !list_cleared(row_list[r]) & !(finish && finish_row_match(5'(r)))
+                  & !(own_join && hit_row == 5'(r));
+    end
+  end
+
+  assign joined = joinable & ~(joinable - TAGS'(1));
+
+  always_comb begin
+    for (int r = 0; r < TAGS; r++) begin
+      pred_changed[r] = (row_pred_valid[r] & slot_rewritten(row_pred_slot[r]))
+                      | (behind[r] & upd_free & !moved[r] & !joined[r]) | list_cleared(row_list[r]);
+      next_pred_slot[r] = moved[r] ? upd_relink_slot : row_pred_slot[r];
+      next_pred_valid[r] = row_pred_valid[r] & !(joined[r] & upd_free);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      join_missed <= 1'b0;
+    end else begin
+      join_missed <= upd_join & (!(|joinable) | host_in_reset);
     end
   end
 
@@ -548,6 +597,10 @@ module tme_readeng #(
         row_waiting[r] <= 1'b1;
         row_waiter[r] <= decide_ctx;
       end
+      if (joined[r]) begin
+        row_waiting[r] <= 1'b1;
+        row_waiter[r] <= upd_ctx;
+      end
       if (allocate && free_row == 5'(r)) begin
         row_issued[r] <= 1'b0;
         row_blocking[r] <= 1'b0;
@@ -580,6 +633,17 @@ module tme_readeng #(
     logic        pred_valid;
     logic [2:0]  depth;
 
+    // The predecessor changes while the row is valid, so it stays outside the row gate.
+    always_ff @(posedge clk) begin
+      if (row_open[r]) begin
+        pred_slot <= decide_pred_slot;
+        pred_valid <= decide_pred_valid;
+      end else begin
+        pred_slot <= next_pred_slot[r];
+        pred_valid <= next_pred_valid[r];
+      end
+    end
+
     tme_icg u_icg (
       .clk         (clk),
       .enable      (row_open[r]),
@@ -590,8 +654,6 @@ module tme_readeng #(
     always_ff @(posedge row_clk) begin
       list <= decide_list;
       addr <= decide_addr;
-      pred_slot <= decide_pred_slot;
-      pred_valid <= decide_pred_valid;
       depth <= decide_depth;
     end
 
@@ -772,9 +834,20 @@ module tme_readeng #(
     stage_select <= returned_select;
     stage_addr <= row_addr[returned_tag];
     stage_list <= row_list[returned_tag];
-    stage_pred_valid <= row_pred_valid[returned_tag];
-    stage_pred_slot <= row_pred_slot[returned_tag];
     stage_depth <= row_depth[returned_tag];
+  end
+
+  // The staged predecessor follows its row, which a walk may move or join while the block waits.
+  always_ff @(posedge clk) begin
+    if (take_done) begin
+      stage_pred_valid <= next_pred_valid[returned_tag];
+      stage_pred_slot <= next_pred_slot[returned_tag];
+    end else begin
+      stage_pred_valid <= |(stage_select & next_pred_valid);
+      if (|(stage_select & moved)) begin
+        stage_pred_slot <= upd_relink_slot;
+      end
+    end
   end
 
   tme_icg u_stage_icg_low (
@@ -802,8 +875,9 @@ module tme_readeng #(
   assign fill_data = {stage_high, stage_low};
 
   // FILL
-  // A fill whose predecessor is being decided on in this very cycle is dropped, because
-  // the decision may free or relink that slot. The request comes from a register
+  // A fill behind the previous slot of the walk in cycle B is dropped, because the decision
+  // may relink that slot. A fill behind the walk's own slot waits in the slot-port arbiter
+  // instead (fill_wait), so its guard here never fires. The request comes from a register
   // alone, so that the host reset stays off the slot-port arbiter. A block staged when the
   // host side enters reset is still filled in that first cycle, because its data has already
   // left the reorder buffer.
@@ -853,6 +927,8 @@ module tme_readeng #(
   always_ff @(posedge clk) begin
     if (own_join && !own_merge && hit_row == stage_row) begin
       wake_staged <= WALK_CONTEXTS'(1) << decide_ctx;
+    end else if (|(joined & stage_select)) begin
+      wake_staged <= WALK_CONTEXTS'(1) << upd_ctx;
     end else if (stage == STAGE_SECOND) begin
       wake_staged <= {WALK_CONTEXTS{stage_waiting}} & (WALK_CONTEXTS'(1) << row_waiter[stage_row]);
     end
@@ -902,6 +978,10 @@ module tme_readeng #(
     end
   endfunction
 
+  stage_pred_check: assert property (@(posedge clk) disable iff (core_rst)
+    stage != STAGE_IDLE
+    |-> stage_pred_valid == row_pred_valid[stage_row]
+        && (!stage_pred_valid || stage_pred_slot == row_pred_slot[stage_row]));
   staged_waiter_check: assert property (@(posedge clk) disable iff (core_rst)
     stage == STAGE_FULL
     |-> wake_staged == ({WALK_CONTEXTS{stage_waiting}} & (WALK_CONTEXTS'(1) << row_waiter[stage_row])));

@@ -48,6 +48,7 @@ module tme_walk #(
   output logic                       e7_next_valid,
   input  logic                       fill_req,
   input  logic                       victim_valid,
+  input  logic                       fill_wait,
   output logic                       fill_grant,
   output logic [8:0]                 a_list,
   output logic [56:0]                a_addr,
@@ -71,6 +72,10 @@ module tme_walk #(
   output logic                       upd_mask_valid,
   output logic [3:0]                 upd_mask,
   output logic                       upd_free,
+  output logic                       upd_emptied,     // the freed block leaves its list
+  output logic                       upd_join,        // the walk joins the read behind b_slot
+  output logic [CTX_BITS-1:0]        upd_ctx,
+  input  logic                       join_missed,     // no read joined in the cycle before
   output logic                       upd_pin_valid,
   output logic [7:0]                 upd_pin_slot,
   output logic                       upd_relink_valid,
@@ -142,6 +147,8 @@ module tme_walk #(
   logic [3:0]   ctx_tail_mask [WALK_CONTEXTS];
   logic [7:0]   ctx_head_slot [WALK_CONTEXTS];
   logic         ctx_head_valid [WALK_CONTEXTS];
+  logic         ctx_head_linked [WALK_CONTEXTS];  // the new head was filled while the walk waited
+  logic [7:0]   ctx_cur_slot [WALK_CONTEXTS];
   logic [1:0]   ctx_report_status [WALK_CONTEXTS];
   logic [1:0]   ctx_report_code [WALK_CONTEXTS];
   logic         ctx_failed [WALK_CONTEXTS];    // list marked failed while the walk runs
@@ -197,6 +204,8 @@ module tme_walk #(
   logic         move_cached;
   logic         move_read;
   logic         needs_e7;
+  logic         head_wait;     // empties the head, whose successor is not cached yet
+  logic         read_join;     // moves on to a block that is not cached yet
   logic         needs_write;
   logic         e7_busy;
   logic         b_record;
@@ -407,6 +416,8 @@ module tme_walk #(
   assign move_cached = b_owner_ok & b_linked_on & !any_match;
   assign move_read = hit & !any_match & !b_is_tail & !b_next_valid;
   assign needs_e7 = consume & emptied & !on_head;
+  assign head_wait = consume & emptied & on_head & !b_is_tail & !b_next_valid & !decide_failed;
+  assign read_join = move_read & !decide_failed;
   assign needs_write = consume & !(emptied & on_head);
   assign e7_busy = e7_valid & !e7_grant;
 
@@ -468,9 +479,15 @@ module tme_walk #(
     end else if (move_cached) begin
       decided_state = grant_deciding ? STEP : READY;
     end else if (ends) begin
-      decided_state = row_dirty ? STATE_WRITE : DONE;
+      if (head_wait) begin
+        decided_state = WAIT;
+      end else begin
+        decided_state = row_dirty ? STATE_WRITE : DONE;
+      end
     end else if (refresh_failed) begin
       decided_state = REPORT;
+    end else if (read_join) begin
+      decided_state = WAIT;
     end else begin
       decided_state = MISS;
     end
@@ -493,6 +510,9 @@ module tme_walk #(
   assign upd_mask_valid = commit & consume & !emptied;
   assign upd_mask = new_mask;
   assign upd_free = commit & ((consume & emptied) | refresh);
+  assign upd_emptied = commit & consume & emptied;
+  assign upd_join = commit & (head_wait | read_join);
+  assign upd_ctx = b_ctx;
   assign upd_pin_valid = commit & needs_write;
   assign upd_pin_slot = wk_rec_wr_slot;
   assign upd_relink_valid = commit & needs_e7;
@@ -601,7 +621,7 @@ module tme_walk #(
   assign use_deciding = relaunch & deciding_first;
 
   assign e7_grant = e7_valid & !head_launch;
-  assign fill_grant = fill_req & victim_valid & !head_launch & !e7_valid;
+  assign fill_grant = fill_req & victim_valid & !head_launch & !e7_valid & !fill_wait;
   assign step_free = !head_launch & !e7_valid & !(fill_req & victim_valid);
   assign grant_deciding = step_free & use_deciding;
   assign grant_ready = step_free & any_ready & !use_deciding;
@@ -867,7 +887,7 @@ module tme_walk #(
   // Waiting rows take the register first.
   assign any_writing = |writing;
   assign write_free = !ls_wr_valid | ls_wr_ready;
-  assign write_direct = commit & ends & row_dirty & !any_writing & write_free;
+  assign write_direct = commit & ends & row_dirty & !head_wait & !any_writing & write_free;
   assign write_open = any_writing | b_valid;
 
   always_comb begin
@@ -878,7 +898,8 @@ module tme_walk #(
     pick_row = '0;
     for (int c = 0; c < WALK_CONTEXTS; c++) begin
       pick_list = pick_list | ({9{write_pick[c]}} & ctx_list[c]);
-      pick_row = pick_row | ({128{write_pick[c]}} & {ctx_tail_mask[c], 1'b1, ctx_head_valid[c], ctx_head_slot[c],
+      pick_row = pick_row | ({128{write_pick[c]}} & {ctx_tail_mask[c], 1'b1, ctx_head_valid[c] | ctx_head_linked[c],
+                                                       ctx_head_linked[c] ? ctx_cur_slot[c] : ctx_head_slot[c],
                                                        ctx_tail[c], ctx_head[c]});
     end
   end
@@ -1001,6 +1022,9 @@ module tme_walk #(
     logic         refreshed;
     logic         failed;
     logic         empty;
+    logic         head_waiting;  // ended, and waits only to learn the new head's slot
+    logic         join_entered;  // asked in the cycle before to join a read
+    logic         head_linked;
     logic         idle;
     logic         leaving;
     logic         failed_next;
@@ -1054,7 +1078,13 @@ module tme_walk #(
           end
         end
         WAIT: begin
-          if (woken) begin
+          if (head_waiting) begin
+            if (woken || host_in_reset || (join_entered && join_missed)) begin
+              state_next = STATE_WRITE;
+            end
+          end else if (join_entered && join_missed) begin
+            state_next = MISS;
+          end else if (woken) begin
             if (failed) begin
               state_next = REPORT;
             end else if (wake_kind == WAKE_LINK) begin
@@ -1162,6 +1192,28 @@ module tme_walk #(
       failed <= failed_next;
     end
 
+    // HEAD WAIT
+    // A walk that empties the head while the read of its successor is out has sent its record,
+    // and waits for that read before its list-state write, so that the row can name the filled
+    // slot. A drop, an error, a host reset or no read to join leaves the head slot not valid.
+    always_ff @(posedge clk) begin
+      if (core_rst) begin
+        head_waiting <= 1'b0;
+        join_entered <= 1'b0;
+      end else begin
+        head_waiting <= (state_next == WAIT) & (step_done ? head_wait : head_waiting);
+        join_entered <= step_done & (head_wait | read_join);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (core_rst || load) begin
+        head_linked <= 1'b0;
+      end else if (woken && head_waiting) begin
+        head_linked <= (wake_kind == WAKE_LINK) & !failed;
+      end
+    end
+
     // RUNNING
     assign leaving = finishing[c] & (done_pick == CTX_BITS'(c));
     assign run_next[c] = idle ? (load & !failed_next & start_runs) : (!leaving & !failed_next & (list == running_list));
@@ -1246,6 +1298,8 @@ module tme_walk #(
     assign ctx_tail_mask[c] = tail_mask;
     assign ctx_head_slot[c] = head_slot;
     assign ctx_head_valid[c] = head_valid;
+    assign ctx_head_linked[c] = head_linked;
+    assign ctx_cur_slot[c] = cur_slot;
     assign ctx_report_status[c] = report_error ? STATUS_ERROR : STATUS_NO_MATCH;
     assign ctx_report_code[c] = report_code;
     assign ctx_failed[c] = failed;
