@@ -72,7 +72,7 @@ A slot that was replaced or freed while its list was idle fails the owner or add
 Match and consume
 ~~~~~~~~~~~~~~~~~
 
-On a hit the four entries are compared in cycle A. In cycle B the walk masks the match vector with the slot's valid mask and picks the lowest index. With no match the walk moves on. It ends with no match when the block is the list's tail, and otherwise takes the next step: on ``next_slot[s]`` when ``next_valid[s]`` is set, else through the read engine.
+On a hit the four entries are compared in cycle A. In cycle B the walk masks the match vector with the slot's valid mask and picks the lowest index. With no match the walk moves on. It ends with no match when the block is the list's tail, and otherwise takes the next step: on ``next_slot[s]`` when ``next_valid[s]`` is set, else through the read engine (Joins in cycle B).
 
 On a match the walk clears the entry's valid bit in ``valid_mask[s]``, sends its completion and any link-word write to the unlink unit, writes its list-state row if it changed, and ends. What it writes depends on whether the block is now empty and where it lies.
 
@@ -93,14 +93,14 @@ On a match the walk clears the entry's valid bit in ``valid_mask[s]``, sends its
      - none
      - none
      - free s
-     - head := X.next, head slot := ``next_slot[s]``, head valid := ``next_valid[s]``. List empty if X was the tail.
+     - head := X.next, head slot := ``next_slot[s]``, head valid := ``next_valid[s]``. List empty if X was the tail. While X.next is being read, the slot that its fill takes (Ending a walk).
    * - X emptied, not the head
      - P's link word: X.next and P's mask
      - row p: P's new link word
      - ``next_slot[p]`` := ``next_slot[s]``, ``next_valid[p]`` := ``next_valid[s]``, free s
      - tail := P and tail mask := P's mask, if X was the tail
 
-Freeing a slot clears ``slot_valid``. The entry macro 7 write keeps the cached copy of P's link word equal to the host copy. Without it, the next walk past P would expect X, find the slot that held X's successor, and take it as a miss. It would then read X from host memory, where X's mask still shows the consumed entry as valid, and match that receive a second time.
+Freeing a slot clears ``slot_valid``. A read of X's successor is kept when X is emptied (Read engine). The entry macro 7 write keeps the cached copy of P's link word equal to the host copy. Without it, the next walk past P would expect X, find the slot that held X's successor, and take it as a miss. It would then read X from host memory, where X's mask still shows the consumed entry as valid, and match that receive a second time.
 
 Each host write pins its slot (X, or P) until the write's response. A pinned slot or a slot held by a walk is never replaced.
 
@@ -108,6 +108,8 @@ Ending a walk
 ~~~~~~~~~~~~~
 
 A walk ends in this order: its completion and link-word write are accepted by the unlink unit, its list-state write (if any) is written, and only then is the context reported done to ingress. Ingress then starts the next parked item on the list, or clears the list's busy bit. The list is therefore never released while its state or its host copy is about to change.
+
+A walk that empties the head while X.next is not cached and a read of it is out joins that read in cycle B (Joins in cycle B) and waits for it after its record has been taken. A fill gives the row the filled slot with head valid set. A drop, a read error, a host reset, a list marked failed, or no read to join leaves head valid clear. The list stays busy meanwhile, so the next walk on it launches on the filled slot.
 
 A walk changes its list-state row when it moves the head or tail, changes the tail mask, or finds the head in a different slot than the row says (after a head miss, a refresh or a replacement). Every other walk ends without a list-state write.
 
@@ -158,13 +160,13 @@ The read engine owns 32 read tags, which are the AXI read IDs. Each outstanding 
      - 1
      - The read was issued before a write of its block was accepted, so its data is dropped
 
-A row's list, address, predecessor and depth fields are written whenever a decision waits and the row is the lowest free one, whether or not the decision allocates it, because they count only while the row is valid. The allocation depends on the walks' cycle B and comes too late for the row's clock gate. The row's flags and waiter are still written only on allocation.
+A row's list, address, predecessor and depth fields are written whenever a decision waits and the row is the lowest free one, whether or not the decision allocates it, because they count only while the row is valid. The allocation depends on the walks' cycle B and comes too late for the row's clock gate. The row's flags and waiter are still written only on allocation. The predecessor fields also change while the row is valid (Joins in cycle B), so they have no clock gate.
 
 A walk that misses asks for its expected block. The walks' request register stands among the contexts, and the read engine registers the request again before its search, so a walk's own read reaches the search two cycles after the context enters its miss state. The read engine takes one request a cycle, a walk's own read ahead of read-ahead, and searches the table for the block address, whatever the list. The search result is registered and acted on in the next cycle, together with a compare against the row allocated in the search cycle, which is registered as a one-hot row select. If a read is outstanding, the walk waits for it, and no second read of the block is issued. An own read whose block already has a waiting walk stays in the request register until that read has finished. Otherwise a free tag is taken and a read issued. A read is held back while the unlink unit holds a write of the same block's link word, queued or issued. That comparison is made in the cycle after the read is picked as the next request, and its result is registered before the request goes to the host side. A write accepted after the comparison holds the read back as well, and a write accepted in the cycle in which the read goes out marks the read blocking. A read-ahead that is held back is not issued. In the other direction, the unlink unit holds a link-word write back while a read of the same block is issued and not yet returned, and that read is marked blocking, so its data is dropped on return, head reads included. Reads and writes of one block therefore never overlap on the AXI master, and a copy read before a write is never filled.
 
 Read-ahead chases next pointers. A walk that consumes a receive in a block and leaves valid entries in it asks for a read of the block's successor at depth 1, if the block is not the list's tail, its next pointer is not zero and its ``next_valid`` is clear. A step that consumes nothing or empties its block asks for none. The search finds a successor that already has an outstanding read, and then no read is issued. Otherwise the read is issued at depth 1 if a tag is free. When a block of depth below 4 is filled and a walk on its list is still running, its own successor is read at the next depth, so the fill of a walk's own read (depth 0) starts a chase at depth 1 as well. The walks register whether a walk on the staged block's list runs (``running``), from each context's next state and list. The staged list has stood unchanged for at least a cycle whenever a fill is requested, and the register then holds the current answer. The read engine holds one read-ahead request at a time, and a request that finds that register busy is dropped, so a successor can go unread until a walk misses on it. A walk therefore runs up to four blocks ahead. Read-ahead never takes the last four free tags. A walk's own read that still finds none, because more than four walks miss at once, waits in the request register until a tag is freed.
 
-The table's link-allowed flag is cleared whenever the predecessor slot changes (when it is replaced, freed or refreshed, or when its link word is rewritten by an unlink), and for every outstanding read of a list when a set-up or a flush of that list runs or the list is marked failed. A read-ahead request that has not reached the table yet is dropped in the same cases, and also when a fill links a block behind its predecessor slot. A walk copies its failed flag into the decision at the end of cycle A, so a mark in cycle A would miss its decision. The request register therefore also refuses a read-ahead of a list marked failed in the cycle before, besides one marked in the same cycle. A blocking read is never linked. A returned block is then
+The table's link-allowed flag is cleared when the predecessor slot is replaced, refreshed or freed, or when its link word is rewritten by an unlink, and for every outstanding read of a list when a set-up or a flush of that list runs or the list is marked failed. A slot freed because a walk emptied its block is the exception. The successor's data does not change, so its read is kept as Joins in cycle B describes. A read-ahead request that has not reached the table yet is dropped in all these cases, an emptied predecessor included, and also when a fill links a block behind its predecessor slot. A walk copies its failed flag into the decision at the end of cycle A, so a mark in cycle A would miss its decision. The request register therefore also refuses a read-ahead of a list marked failed in the cycle before, besides one marked in the same cycle. A blocking read is never linked. A returned block is then
 
 * linked, when its link-allowed flag is set: it is filled into a slot, and for a read with a predecessor ``next_slot`` and ``next_valid`` of that slot are set,
 * dropped otherwise, head reads included. Its tag is freed with no fill.
@@ -173,14 +175,33 @@ Either way a waiting context is woken. After a link it steps onto the new slot. 
 
 The wake goes to the contexts as a one-hot select with its kind. A fill wakes the waiter of the staged row, or a walk whose own read joins that row in the cycle of the fill. The staged row's waiter is registered in the second read cycle and kept up to date while the block waits for its slot. A fill's wake is therefore formed from the fill grant and registers, and neither the grant nor the staging state, which both stand by the slot-port arbiter beside the contexts, passes through the table on its way back. A dropped return wakes from the table, because no fill is granted in that cycle.
 
-A walk decides on a read-ahead from ``next_valid`` of its slot as read in cycle A, and the request reaches the table one cycle after cycle B at the earliest. A fill linked behind the slot in cycle A is passed to the decision, and one in cycle B is dropped by the fill guard (Fill). A read of the block that is linked later has left the table by the time of the search, so without a further rule the block is read a second time while it is cached, which returned a receive handle twice (see Counterexamples). The request register therefore drops a read-ahead when a block is linked behind its predecessor, and a read-ahead whose block is linked in its search cycle gets its link-allowed flag clear and no tag. In the decision cycle the row is still in the table, so no check is needed there. A walk's own read keeps its flag in the same case, because the walk waits for it and steps onto the newer copy, so it costs one read. A read-ahead therefore never reads a block that is cached behind its predecessor.
+A walk decides on a read-ahead from ``next_valid`` of its slot as read in cycle A, and the request reaches the table one cycle after cycle B at the earliest. A fill linked behind the slot in cycle A is passed to the decision, and one due in cycle B waits a cycle (Fill), so the request register sees it. A read of the block that is linked later has left the table by the time of the search, so without a further rule the block is read a second time while it is cached, which returned a receive handle twice (see Counterexamples). The request register therefore drops a read-ahead when a block is linked behind its predecessor, and a read-ahead whose block is linked in its search cycle gets its link-allowed flag clear and no tag. In the decision cycle the row is still in the table, so no check is needed there. A walk's own read keeps its flag in the same case, because the walk waits for it and steps onto the newer copy, so it costs one read. A read-ahead therefore never reads a block that is cached behind its predecessor.
 
 A read that returns an error response is dropped, and a waiting context ends with error code 2. While the host side is in reset, no read is issued, every outstanding read is forgotten and waiting contexts end with error code 3. A block that is already staged when ``host_in_reset`` rises is still filled in that first cycle and wakes its walk, because both of its rows have left the reorder buffer. The fill request therefore comes from a register alone, a copy of the staging state kept for the slot-port arbiter, and the host reset does not reach the arbiter. A second such register drives the slot macros' enables (Slot port).
+
+Joins in cycle B
+~~~~~~~~~~~~~~~~
+
+A walk in cycle B on slot s that goes on to a block that is not cached joins the read that is out behind s, if one is there and can still link (link-allowed set, not blocking, no waiter, not finishing in that cycle). This holds for a walk that moves on with no match, and for a walk that empties the head (Ending a walk). The walk becomes the row's waiter and waits in its wait state. Only when no row qualifies does the walk ask through the request register, one cycle later. The block could otherwise be filled between the walk's cycle A and the search, and the request would find the row gone and read the block a second time. The lowest qualifying row is joined, and a staged row's registered waiter is updated in the same cycle.
+
+A walk that empties block X in slot s changes the reads behind s as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - X
+     - Reads behind s
+   * - in the middle, predecessor P in slot p
+     - Every one takes p as its predecessor and keeps its flag. The entry macro 7 write of p in the same cycle clears only the reads that were behind p before. Fills wait for that write, which is granted ahead of them, and a moved read then sets ``next_slot[p]``.
+   * - the head
+     - The read that the walk joins loses its predecessor and keeps its flag. Any other read is dropped.
+
+A staged block's predecessor fields follow its row.
 
 Fill
 ~~~~
 
-A block arrives in the reorder buffer as two beats in rows {tag, beat}. When its tag crosses to ``clk``, it is registered, and the read engine then reads both rows (two cycles) into a 1024-bit staging register. The cache writes the block into the victim slot: the eight entry macros take the block, and the link macro takes the owning list and block address. A fill takes one slot-port cycle, and a tag is freed only after both rows are read. A granted fill always writes the macros. A dropped block leaves the victim slot free. A block whose link-word write was accepted in the cycle before its fill has not been marked blocking yet, so it is linked and its slot freed again in the next cycle, before any walk can step onto it. A fill whose predecessor is the slot of the walk in cycle B, or that walk's previous slot, is dropped, because the decision may free or relink that slot. With the read-ahead rule of the read engine, no walk writes a block's link word while a read of that block is out, so the unfill is left for an append's write of the old tail's link word while a read-ahead of the tail is out. A copy linked there would also be read again by the next walk for its zero next pointer.
+A block arrives in the reorder buffer as two beats in rows {tag, beat}. When its tag crosses to ``clk``, it is registered, and the read engine then reads both rows (two cycles) into a 1024-bit staging register. The cache writes the block into the victim slot: the eight entry macros take the block, and the link macro takes the owning list and block address. A fill takes one slot-port cycle, and a tag is freed only after both rows are read. A granted fill always writes the macros. A dropped block leaves the victim slot free. A block whose link-word write was accepted in the cycle before its fill has not been marked blocking yet, so it is linked and its slot freed again in the next cycle, before any walk can step onto it. A fill whose predecessor is the slot of the walk in cycle B waits one cycle, because that walk may free the slot, move the read or join it. The compare is made in cycle A and registered (``fill_wait``), so that the grant still comes from registers, and the slot port stays idle in that cycle. A fill whose predecessor is that walk's previous slot is dropped, because the decision may relink that slot. With the read-ahead rule of the read engine, no walk writes a block's link word while a read of that block is out, so the unfill is left for an append's write of the old tail's link word while a read-ahead of the tail is out. A copy linked there would also be read again by the next walk for its zero next pointer.
 
 Segment cache
 -------------
@@ -229,7 +250,7 @@ The nine macros of a slot are one port. Each cycle the arbiter grants one of the
 #. a fill,
 #. a continuing walk step, round robin over the ready contexts.
 
-The first rule holds the hit latency at any load while a context is free. A fill waits at most for the launches of that cycle, and a continuing walk for the other contexts.
+The first rule holds the hit latency at any load while a context is free. A fill waits at most for the launches of that cycle and for one cycle B on its predecessor, and a continuing walk for the other contexts.
 
 The macros' enables and the fill's stage of their address select take the fill grant again, from the read engine's second fill request register, the victim register and the launch and entry macro 7 registers. The grant that updates the slot state is kept off their net, because its fan-out spans the cache, and the link macro's write enable at the end of that tree missed placement timing by 38 ps (pass-8).
 
@@ -353,14 +374,14 @@ The list and cache protocol was model-checked with Rumur, before the RTL was rel
 Message model
 ~~~~~~~~~~~~~
 
-``tme_protocol.m`` treats each unit as a state machine that exchanges messages, and a message that a state does not expect is an error. It covers arrivals and set-up, append and flush packets on two lists, busy bits and parking, walks with cached steps, misses and the stale-zero refresh, read-ahead with chained depth, reads that take the host copy at any time between issue and return and come back in any order, link or drop by the link-allowed flag, replacement of any unpinned slot that no walk holds, the four consume cases with the entry macro 7 write, link-word writes with in-order responses and pinning, the read-versus-write hazard, done completions that wait for earlier writes, and block reuse by software after a done completion. Software zeroes a block when it gets it back, which stands for any content it may leave.
+``tme_protocol.m`` treats each unit as a state machine that exchanges messages, and a message that a state does not expect is an error. It covers arrivals and set-up, append and flush packets on two lists, busy bits and parking, walks with cached steps, misses and the stale-zero refresh, read-ahead with chained depth, reads that take the host copy at any time between issue and return and come back in any order, link or drop by the link-allowed flag, replacement of any unpinned slot that no walk holds, the four consume cases with the entry macro 7 write, reads kept behind an emptied block (moved behind the predecessor, or joined by the walk that empties the head), link-word writes with in-order responses and pinning, the read-versus-write hazard, done completions that wait for earlier writes, and block reuse by software after a done completion. Software zeroes a block when it gets it back, which stands for any content it may leave.
 
 It leaves out read and write errors, both resets and the failed flags. Set-up is sent only to a list that is not set up, and appends and arrivals only to a list that is. Referenced bits are not modelled, so any candidate may be the victim, which covers the clock hand. A walk's decision and its record to unlink are one step, and so are its list-state write and release. The pipeline model covers the cycles in between.
 
 Pipeline model
 ~~~~~~~~~~~~~~
 
-``tme_walk_pipe.m`` advances one clock cycle per rule, with the arrival, the host event and ``cpl_ready`` chosen freely each cycle. It holds the input, decode, list-state read and register stages of ingress, the busy bits, the park queues and the restart of parked items ahead of new arrivals, the list-state bank with reads ahead of writes, the two-cycle step with the values registered in cycle A, the slot-port arbiter in its stated priority with round robin over continuing steps, the victim register loaded one cycle ahead, ``slot_valid``, ``valid_mask``, ``next_slot``, ``next_valid`` and ``pinned``, the outstanding-read table, the queue of entry macro 7 writes and the unlink unit. Both lists share one list-state bank.
+``tme_walk_pipe.m`` advances one clock cycle per rule, with the arrival, the host event and ``cpl_ready`` chosen freely each cycle. It holds the input, decode, list-state read and register stages of ingress, the busy bits, the park queues and the restart of parked items ahead of new arrivals, the list-state bank with reads ahead of writes, the two-cycle step with the values registered in cycle A, the slot-port arbiter in its stated priority with round robin over continuing steps, the victim register loaded one cycle ahead, ``slot_valid``, ``valid_mask``, ``next_slot``, ``next_valid`` and ``pinned``, the outstanding-read table with the reads kept behind an emptied block and the wait for a new head, the queue of entry macro 7 writes and the unlink unit. Both lists share one list-state bank.
 
 It starts from fixed lists (list 0 is block 1 then block 2, list 1 is block 3) and a cold cache, and takes arrivals only, so appends, flushes, the stale-zero refresh and block reuse are left to the message model. The victim is the lowest candidate, and referenced bits are not modelled. A returned block is staged in one cycle instead of two row reads. A read-ahead searches the read table in the walk's cycle B, with no request register or search stage between, so a read of the block that is linked between the walk's cycle A and the search, which caused the refill case below, cannot arise. Errors, resets and the input skid buffer are left out.
 
@@ -409,21 +430,21 @@ Block 1 holds two receives for key 0, block 2 two for key 1 and block 3 one of e
      - Rules fired
      - Time
    * - message model
-     - 6,417,337
-     - 24,608,676
-     - 113 s
+     - 6,029,037
+     - 22,918,725
+     - 84 s
    * - message model, progress
-     - 2,004,913
-     - 7,787,833
-     - 130 s
+     - 1,891,728
+     - 7,287,080
+     - 110 s
    * - pipeline model
-     - 5,884,264
-     - 24,589,618
-     - 109 to 123 s
+     - 5,848,802
+     - 24,246,627
+     - 91 s
    * - pipeline model, progress
-     - 851,597
-     - 3,155,920
-     - 83 to 100 s
+     - 857,663
+     - 3,164,381
+     - 72 s
 
 Five configuration packets in the message model give 17.6 million states in 288 s without the progress proof, which leaves no room for the proof, so runs were cut to four packets. Proving progress costs about three times the search, so the progress runs are one packet or one arrival smaller.
 
@@ -469,7 +490,7 @@ Each counterexample below is a directed test in the hazards run (``test=hazards`
 
 Two more results need no change. Clearing link-allowed when a predecessor's link word is rewritten by an unlink never changed a state at these sizes, because the model never reached an outstanding read whose predecessor was the rewritten slot. We keep the rule, since a larger cache may reach one. In the models, a fill that links a block behind a slot in the same cycle as a walk's cycle A on that slot is not seen by the registered ``next_valid``, so the walk reads the block a second time and the cache holds two copies, of which only the newer one is reachable. The RTL passes such a fill straight to the values registered for cycle B (``a_relinked`` in ``tme_cache``).
 
-The refill test of the hazards run found a duplicate receive handle that neither model could reach. List L is H then X, with H in slot p and a read of X outstanding from the walk before. A walk matches in H, finds ``next_valid[p]`` clear in cycle A and asks for a read-ahead of X. The read of X is linked behind p in the cycle in which the read-ahead searches the table, and its row is gone in the decision, so X is read a second time. The next walk consumes in the first copy of X. The second copy is filled in that walk's cycle A, which neither the fill guard (cycle B) nor the unfill (the cycle after the write is taken) covers, and is linked with the consumed receive still valid, so the arrival after it matches that receive again. The read engine now drops such a read-ahead (Read engine). The test steps the first read's return over the walk's decision, with an arrival on another list that makes the read-ahead wait a cycle in its register, so that the link falls both in the wait and in the search. Any second read is then held while the next walk asks for X. Before the rule, that walk took its receive from the first copy while the read was held, and now it waits for the read.
+The refill test of the hazards run found a duplicate receive handle that neither model could reach. List L is H then X, with H in slot p and a read of X outstanding from the walk before. A walk matches in H, finds ``next_valid[p]`` clear in cycle A and asks for a read-ahead of X. The read of X is linked behind p in the cycle in which the read-ahead searches the table, and its row is gone in the decision, so X is read a second time. The next walk consumes in the first copy of X. The second copy is filled in that walk's cycle A, which neither the fill guard (cycle B) nor the unfill (the cycle after the write is taken) covers, and is linked with the consumed receive still valid, so the arrival after it matches that receive again. The read engine now drops such a read-ahead (Read engine). The test steps the first read's return over the walk's decision, with an arrival on another list that makes the read-ahead wait a cycle in its register, so that the link falls both in the wait and in the search. Any second read is then held while the next walk asks for X. Before the rule, that walk took its receive from the first copy while the read was held. A fill due in the walk's cycle B now waits a cycle instead of being dropped, so the test reaches no second read at all.
 
 RTL assertions
 --------------
@@ -512,6 +533,12 @@ Several units compute a signal in a faster form than its plain definition, to sh
    * - ``step_hold_check``
      - walks
      - a context in cycle B whose step is not kept writes back the values that its step fields hold
+   * - ``stage_pred_check``
+     - read engine
+     - with a stage that is not idle, the staged predecessor valid flag and slot equal those of the staged row
+   * - ``fill_wait_check``
+     - segment cache
+     - with a fill request whose predecessor is the slot of the walk in cycle B, ``fill_wait`` is set
    * - ``row_open_check``
      - read engine
      - every allocation opens the gate of its row

@@ -43,7 +43,7 @@ type
   key_t: enum {KEY_ZERO, KEY_ONE};
   kind_t: enum {ARRIVAL, SETUP, APPEND, FLUSH};
   status_t: enum {CPL_MATCH, CPL_NO_MATCH, CPL_ERROR, CPL_DONE};
-  phase_t: enum {IDLE, START, STEP, REQUEST, WAIT};
+  phase_t: enum {IDLE, START, STEP, REQUEST, WAIT, HEAD_WAIT};
   step_t: enum {S_MISS, S_REFRESH, S_ON, S_END, S_MATCH, S_MATCH_WRITE};
   soft_t: enum {FREE, GIVEN, RETIRED, COVERED};
 
@@ -517,13 +517,12 @@ begin
   undefine context[c].previous;
 end;
 
--- completion to unlink, list-state write, then the list goes to its next item
-procedure end_item(c: context_t; st: status_t);
+-- list-state write, then the list goes to its next item
+procedure finish_item(c: context_t);
 var l: list_t;
 begin
   alias w: context[c] do
     l := w.list;
-    send_completion(l, st, w.item.ahead);
     if w.row_dirty then
       row[l] := w.row;
     end;
@@ -548,6 +547,13 @@ begin
       w.phase := IDLE;
     end;
   end;
+end;
+
+-- completion to unlink, then the rest of the walk's end
+procedure end_item(c: context_t; st: status_t);
+begin
+  send_completion(context[c].list, st, context[c].item.ahead);
+  finish_item(c);
 end;
 
 -- join a read of the block if one is out, else issue one
@@ -905,7 +911,7 @@ ruleset c: context_t do
     context[c].phase = STEP & step_room(c)
   ==>
   var l: list_t; x: block_t; s: slot_t; p: slot_t; k: 0..ENTRY_COUNT;
-      kind: step_t; n: addr_t;
+      kind: step_t; n: addr_t; joined: boolean;
   begin
     alias w: context[c] do
       l := w.list;
@@ -987,8 +993,28 @@ ruleset c: context_t do
               w.row.tail_mask := 0;
             end;
             w.row_dirty := true;
+            -- the walk waits for the read of the new head, which loses its predecessor
+            joined := false;
+            if !slot[s].next_valid & x != w.row.tail then
+              for t: tag_t do
+                if !joined & read[t].valid & read[t].pred_valid & read[t].pred = s &
+                   read[t].link_allowed & !read[t].waiter_valid then
+                  read[t].pred_valid := false;
+                  read[t].waiter_valid := true;
+                  read[t].waiter := c;
+                  w.tag := t;
+                  joined := true;
+                end;
+              end;
+            end;
             free_slot(s);
             retire(l, x);
+            if joined then
+              send_completion(l, CPL_MATCH, w.item.ahead);
+              release(c);
+              undefine w.item;
+              w.phase := HEAD_WAIT;
+            end;
 
           else
             p := w.previous;
@@ -1003,6 +1029,12 @@ ruleset c: context_t do
               undefine slot[p].next_slot;
             end;
             clear_link(p);
+            -- reads behind the emptied block move behind its predecessor
+            for t: tag_t do
+              if read[t].valid & read[t].pred_valid & read[t].pred = s then
+                read[t].pred := p;
+              end;
+            end;
             if x = w.row.tail then
               w.row.tail := slot[p].addr;
               w.row.tail_mask := slot[p].mask;
@@ -1012,7 +1044,9 @@ ruleset c: context_t do
             retire(l, x);
           end;
 
-          end_item(c, CPL_MATCH);
+          if w.phase = STEP then
+            end_item(c, CPL_MATCH);
+          end;
         end;
       end;
     end;
@@ -1087,7 +1121,7 @@ ruleset t: tag_t; v: slot_t do
   rule "link"
     read[t].valid & read[t].served & read[t].link_allowed & victim(v)
   ==>
-  var l: list_t; x: block_t; w: context_t; n: addr_t; d: depth_t;
+  var l: list_t; x: block_t; w: context_t; n: addr_t; d: depth_t; head_waiter: boolean;
   begin
     l := read[t].list;
     x := read[t].addr;
@@ -1115,21 +1149,31 @@ ruleset t: tag_t; v: slot_t do
       slot[read[t].pred].next_valid := true;
     end;
 
+    head_waiter := false;
     if read[t].waiter_valid then
       w := read[t].waiter;
-      if !(context[w].phase = WAIT & context[w].tag = t) then
+      if !((context[w].phase = WAIT | context[w].phase = HEAD_WAIT) & context[w].tag = t) then
         error "fill wakes a context that does not wait for it";
       end;
       undefine context[w].tag;
-      context[w].current := v;
-      context[w].current_valid := true;
-      context[w].phase := STEP;
+      if context[w].phase = HEAD_WAIT then
+        context[w].row.head_slot := v;
+        context[w].row.head_valid := true;
+        head_waiter := true;
+      else
+        context[w].current := v;
+        context[w].current_valid := true;
+        context[w].phase := STEP;
+      end;
     end;
     undefine read[t];
     read[t].valid := false;
 
     if d > 0 & d < DEPTH_LIMIT & busy(l) then
       read_ahead(l, n, v, d + 1);
+    end;
+    if head_waiter then
+      finish_item(w);
     end;
   end;
 end;
@@ -1144,7 +1188,7 @@ ruleset t: tag_t do
     waiting := read[t].waiter_valid;
     if waiting then
       w := read[t].waiter;
-      if !(context[w].phase = WAIT & context[w].tag = t) then
+      if !((context[w].phase = WAIT | context[w].phase = HEAD_WAIT) & context[w].tag = t) then
         error "drop wakes a context that does not wait for it";
       end;
       undefine context[w].tag;
@@ -1152,7 +1196,11 @@ ruleset t: tag_t do
     undefine read[t];
     read[t].valid := false;
     if waiting then
-      look(w);
+      if context[w].phase = HEAD_WAIT then
+        finish_item(w);
+      else
+        look(w);
+      end;
     end;
   end;
 end;
@@ -1169,7 +1217,9 @@ begin
 
   for c: context_t do
     if context[c].phase != IDLE & context[c].list = l then
-      context[c].item.ahead := context[c].item.ahead - 1;
+      if context[c].phase != HEAD_WAIT then
+        context[c].item.ahead := context[c].item.ahead - 1;
+      end;
       for i: 0..PARK_COUNT-1 do
         if i < context[c].count then
           context[c].queue[i].ahead := context[c].queue[i].ahead - 1;
@@ -1265,7 +1315,7 @@ invariant "one read per block address"
 
 invariant "waiting context has its read"
   forall c: context_t do
-    context[c].phase != WAIT |
+    (context[c].phase != WAIT & context[c].phase != HEAD_WAIT) |
     (read[context[c].tag].valid & read[context[c].tag].waiter_valid &
      read[context[c].tag].waiter = c)
   end;

@@ -60,8 +60,9 @@ type
   -- LOAD: waits for its list-state read, LOADED: row being registered,
   -- HEAD: asks for its head launch, READY: asks the arbiter for a step,
   -- A and B: the two cycles of a step, WAIT: read out, REQUEST: read held
-  -- back, WRITE: list-state write waits for a free bank cycle
-  phase_t: enum {FREE, LOAD, LOADED, HEAD, READY, A, B, REQUEST, WAIT, WRITE};
+  -- back, WRITE: list-state write waits for a free bank cycle, HEAD_WAIT:
+  -- emptied the head and waits for the read of the new head
+  phase_t: enum {FREE, LOAD, LOADED, HEAD, READY, A, B, REQUEST, WAIT, WRITE, HEAD_WAIT};
 
   context_rec: record
     phase: phase_t;
@@ -623,6 +624,7 @@ var
   grant: enum {G_NONE, G_HEAD, G_M7, G_FILL, G_STEP};
   granted: context_or_none;
   ended: array [context_t] of boolean;
+  joined: array [context_t] of boolean;
   parked_now: array [context_t] of boolean;
   l: list_t; x: block_t; s: slot_t; p: slot_t; v: slot_t; n: addr_t;
   k: 0..ENTRY_COUNT; t: tag_t; hit: boolean; pin: boolean; done: boolean;
@@ -640,6 +642,7 @@ begin
   end;
   for c: context_t do
     ended[c] := false;
+    joined[c] := false;
     parked_now[c] := false;
   end;
 
@@ -818,6 +821,19 @@ begin
                   w.row.tail_mask := 0;
                 end;
                 w.row_dirty := true;
+                -- the walk waits for the read of the new head, which loses its predecessor
+                if !w.seen_next_valid & x != w.row.tail then
+                  for u: tag_t do
+                    if !joined[c] & read[u].valid & read[u].pred_valid & read[u].pred = s &
+                       read[u].link_allowed & !read[u].waiter_valid then
+                      read[u].pred_valid := false;
+                      read[u].waiter_valid := true;
+                      read[u].waiter := c;
+                      w.tag := u;
+                      joined[c] := true;
+                    end;
+                  end;
+                end;
                 free_slot(s);
                 chain_remove(l, x);
 
@@ -836,6 +852,12 @@ begin
                   undefine slot[p].next_slot;
                 end;
                 clear_link(p);
+                -- reads behind the emptied block move behind its predecessor
+                for u: tag_t do
+                  if read[u].valid & read[u].pred_valid & read[u].pred = s then
+                    read[u].pred := p;
+                  end;
+                end;
                 if x = w.row.tail then
                   w.row.tail := slot[p].addr;
                   w.row.tail_mask := slot[p].mask;
@@ -864,7 +886,11 @@ begin
       undefine context[c].at_head;
       undefine context[c].item;
       clear context[c].seen_valid;
-      context[c].phase := WRITE;
+      if joined[c] then
+        context[c].phase := HEAD_WAIT;
+      else
+        context[c].phase := WRITE;
+      end;
     end;
   end;
 
@@ -955,13 +981,19 @@ begin
       end;
       if read[t].waiter_valid then
         c2 := read[t].waiter;
-        if !(context[c2].phase = WAIT & context[c2].tag = t) then
+        if !((context[c2].phase = WAIT | context[c2].phase = HEAD_WAIT) & context[c2].tag = t) then
           error "fill wakes a context that does not wait for it";
         end;
         undefine context[c2].tag;
-        context[c2].current := v;
-        context[c2].current_valid := true;
-        context[c2].phase := READY;
+        if context[c2].phase = HEAD_WAIT then
+          context[c2].row.head_slot := v;
+          context[c2].row.head_valid := true;
+          context[c2].phase := WRITE;
+        else
+          context[c2].current := v;
+          context[c2].current_valid := true;
+          context[c2].phase := READY;
+        end;
       end;
       undefine read[t];
       read[t].valid := false;
@@ -973,7 +1005,7 @@ begin
       c2 := CONTEXT_COUNT;
       if read[t].waiter_valid then
         c2 := read[t].waiter;
-        if !(context[c2].phase = WAIT & context[c2].tag = t) then
+        if !((context[c2].phase = WAIT | context[c2].phase = HEAD_WAIT) & context[c2].tag = t) then
           error "drop wakes a context that does not wait for it";
         end;
         undefine context[c2].tag;
@@ -981,7 +1013,11 @@ begin
       undefine read[t];
       read[t].valid := false;
       if c2 != CONTEXT_COUNT then
-        look(c2);
+        if context[c2].phase = HEAD_WAIT then
+          context[c2].phase := WRITE;
+        else
+          look(c2);
+        end;
       end;
     end;
 
