@@ -181,6 +181,8 @@ module tme_tb;
   int     probe_latency[$];
   int     most_outstanding;
   int     watch_list;
+  bit     count_handles;
+  int     handle_returns [logic [45:0]];  // matches per handle while count_handles is set
 
   // Software view of host memory
   block_t      pool[$];
@@ -218,6 +220,14 @@ module tme_tb;
     static function void drain_messages();
       while (model.messages.size() != 0) fail(model.messages.pop_front());
       while (memory.messages.size() != 0) fail(memory.messages.pop_front());
+    endfunction
+
+    // Reports every handle matched more than once since the last call, and clears the tally.
+    static function void check_handles(string where);
+      foreach (handle_returns[handle])
+        if (handle_returns[handle] > 1)
+          fail($sformatf("%s: handle %h returned in %0d matches", where, handle, handle_returns[handle]));
+      handle_returns.delete();
     endfunction
 
     // SOFTWARE
@@ -678,6 +688,7 @@ module tme_tb;
       model.complete(cpl_data, now, cpl_presented_time);
       completions++;
       if (int'(cpl_data[120:112]) == rate_list) completion_cycles.push_back(clk_cycle);
+      if (count_handles && cpl_data[127:126] == STATUS_MATCH) handle_returns[cpl_data[111:66]]++;
     end
     cpl_last_waiting = cpl_valid === 1'b1 && !cpl_ready;
     cpl_last_data = cpl_data;
@@ -1833,25 +1844,19 @@ module tme_tb;
     bench::memory_defaults();
   endtask
 
-  // A match in the head block starts a read-ahead of the next block, whose first read, started by the walk
-  // before, is released so that its fill falls around that match. A fill in the match's cycle B is dropped by
-  // the fill guard, and the read-ahead reads the block a second time. A fill after that is linked, and the
-  // read-ahead must not read the block again, or the block is cached while a second copy is on its way, and a
-  // copy filled as a walk consumes in the first one brings the consumed receive back. An arrival on another
-  // list, taken two cycles after the match, asks for its head block in the cycle after the match's cycle B, so
-  // the read-ahead waits a cycle in its register: a fill one cycle after the guard's falls while it waits, and
-  // a fill two cycles after falls in its search.
-  // The next block holds one receive, so that the walk that takes it writes only the head block's link word.
-  // While a second read is held, that walk must wait for it, and its completion must not come. The fill's
-  // cycle is told from the clk cycle of the read's return, counted from the match's acceptance, and the run
-  // must see a second read at some count and both counts above it. Each round starts from an aclk edge in
-  // phase, so that round r gives a count of 21 - r whatever ran before. The fill guard's count is -1, in
-  // round 22, with three rounds on either side.
+  // A match in the head block starts a read-ahead of the next block, whose first read, started by the walk before,
+  // is released so that its fill falls around that match. A fill behind the match's slot in its cycle B waits a
+  // cycle, and a fill in any other cycle goes ahead, so the read-ahead finds the block's row or the cached block
+  // and the block is read once in every round. A second read would leave a copy on its way while the block is
+  // cached, and a copy filled after a walk consumes in the first one brings the consumed receive back. An arrival
+  // on another list, taken two cycles after the match, asks for its head block in the cycle after the match's
+  // cycle B, so the read-ahead waits a cycle in its register: a fill one cycle after cycle B falls while it waits,
+  // and a fill two cycles after falls in its search.
+  // The next block holds one receive. It is taken after each round and then asked for again, which must find no
+  // match. The fill's cycle is told from the clk cycle of the read's return, counted from the match's acceptance.
+  // Each round starts from an aclk edge in phase, so that round r gives a count of 21 - r whatever ran before. The
+  // match's cycle B is at count -1, in round 22, with three rounds on either side.
   task automatic refill_under_write();
-    int second_reads;
-    bit dropped_at [int];
-    bit seen_at [int];
-    bit reached;
     string counts;
     core_reset(4, 0);
     bench::memory_defaults();
@@ -1860,11 +1865,15 @@ module tme_tb;
     memory.read_latency_max = 8;
     memory.write_latency_min = 4;
     memory.write_latency_max = 4;
-    second_reads = 0;
+    count_handles = 1;
+    counts = "";
     for (int round = 17; round < 26; round++) begin
       int list;
       int tag;
       int count;
+      int reads_before;
+      int reads;
+      bit held;
       longint returned;
       block_t head, next, other;
       key_t head_keys [4];
@@ -1877,6 +1886,7 @@ module tme_tb;
       next_key = made_keys[0];
       other = bench::write_block(list + 32, 4'hf, STYLE_UNIQUE);
       other_key = made_keys[0];
+      reads_before = memory.times_read(next);
       memory.read_latency_of[next] = 1000000;
       bench::send_setup(list, head, 4'hf);
       bench::send_append(list, next, 4'b0001);
@@ -1898,42 +1908,34 @@ module tme_tb;
       wait_list_done(list);
       wait_list_done(list + 32);
       count = int'(returned - last_accept_cycle[list]);
-      seen_at[count] = 1;
+      if (count != 21 - round)
+        bench::fail($sformatf("round %0d: the next block returned %0d cycles after the match, expected %0d", round,
+                              count, 21 - round));
       cycles(30);
 
-      // A second read is held while the next arrival asks for the block.
-      if (memory.read_pending(next)) begin
-        dropped_at[count] = 1;
-        second_reads++;
-        bench::send_key(list, next_key, 0, STATUS_MATCH, 0);
-        wait_sent();
-        cycles(200);
-        if (model.outstanding(list) == 0)
-          bench::fail($sformatf("list %0d: a walk took a receive of block %h while a second read of it was held",
-                                list, next));
-        memory.release_read(next, 1);
-        memory.read_latency_of.delete(next);
-        wait_list_done(list);
-        bench::send_key(list, next_key, 0, STATUS_NO_MATCH);
-        wait_list_done(list);
-      end
+      // Next block read once, and its receive taken once
+      reads = memory.times_read(next) - reads_before;
+      held = memory.read_pending(next);
+      counts = {counts, $sformatf(" %0d:%0d", count, reads)};
+      if (reads != 1)
+        bench::fail($sformatf("list %0d: next block %h read %0d times with its fill at count %0d%s", list, next,
+                              reads, count, held ? ", one still out" : ""));
       memory.read_latency_of.delete(next);
+      bench::send_key(list, next_key, 0, STATUS_MATCH, 0);
+      if (held) memory.release_read(next, 1);
+      bench::send_key(list, next_key, 0, STATUS_NO_MATCH);
+      wait_list_done(list);
+      bench::check_handles($sformatf("refill under write, count %0d", count));
+
       bench::send_flush(list);
       bench::send_flush(list + 32);
       wait_list_done(list);
       wait_list_done(list + 32);
     end
     quiet_check();
-    reached = 0;
-    counts = "";
-    for (int count = -64; count <= 64; count++) begin
-      if (!seen_at.exists(count)) continue;
-      counts = {counts, $sformatf(" %0d", count)};
-      if (dropped_at.exists(count)) counts = {counts, "*"};
-      if (dropped_at.exists(count) && seen_at.exists(count + 1) && seen_at.exists(count + 2)) reached = 1;
-    end
-    $display("refill under write: %0d second reads, return counts (* read again):%s", second_reads, counts);
-    if (!reached) bench::fail("no first copy was filled one and two cycles after the one that the fill guard drops");
+    bench::check_handles("refill under write");
+    count_handles = 0;
+    $display("refill under write: reads of the next block by return count:%s", counts);
     bench::memory_defaults();
   endtask
 
@@ -3571,6 +3573,7 @@ module tme_tb;
     probe_accept_cycle = -1;
     most_outstanding = 0;
     watch_list = -1;
+    count_handles = 0;
     quiet_points = 0;
     lists_compared = 0;
     blocks_compared = 0;
