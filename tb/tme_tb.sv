@@ -2896,14 +2896,16 @@ module tme_tb;
     bench::memory_defaults();
   endtask
 
-  // A walk joins the read-ahead of its next block while the block waits in the staging register for the slot
+  // A walk moves on to its next block while the block's read-ahead is out, staged or waiting for the slot
   // port. Walks on eight lists with a cached head follow it, so that a head launch holds the fill off in the
-  // cycle of the join (phase 0), or takes the cycle before it and the join falls in the fill's own cycle
-  // (phase 1). The read is returned at a fixed aclk edge and the walk is sent a swept number of clk cycles
-  // later. Earlier walks join before the block is fully staged, and later ones find the row gone and read
-  // the block again. The walk must be woken in every case.
+  // cycle of the walk's cycle B (phase 0), or takes the cycle before it and cycle B falls in the fill's own
+  // cycle (phase 1). The read is returned at a fixed aclk edge and the walk is sent a swept number of clk
+  // cycles later, so that the earlier walks join the read while it is out and the later ones join the staged
+  // row in their own cycle B. The block must be read once at every delay, and the walk must be woken and take
+  // its receive once. Delay d gives a return 21 - d cycles after the walk's acceptance.
   task automatic join_beside_held_fill();
-    bit read_twice [2][int];
+    int read_times [2][int];
+    int returned [2][int];
     string counts;
     core_reset(4, 0);
     bench::memory_defaults();
@@ -2918,9 +2920,11 @@ module tme_tb;
     end
     quiet_check();
 
+    count_handles = 1;
     for (int delay = 15; delay < 23; delay++) begin
       for (int phase = 0; phase < 2; phase++) begin
         int list;
+        int tag;
         int reads_before;
         block_t head, next;
         key_t head_key, next_key;
@@ -2929,6 +2933,7 @@ module tme_tb;
         head_key = made_keys[0];
         next = bench::write_block(list, 4'hf, STYLE_UNIQUE);
         next_key = made_keys[2];
+        reads_before = memory.times_read(next);
         bench::send_setup(list, head, 4'hf);
         bench::send_append(list, next, 4'hf);
 
@@ -2940,7 +2945,7 @@ module tme_tb;
         cycles(20);
 
         // Read returned 16 aclk cycles after an edge in phase, walk sent delay clk cycles after it
-        reads_before = memory.times_read(next);
+        tag = memory.read_tag(next);
         aclk_in_phase();
         memory.release_read(next, 16);
         memory.read_latency_of.delete(next);
@@ -2948,31 +2953,39 @@ module tme_tb;
         bench::send_key(list, next_key, 0, STATUS_MATCH, 2);
         for (int b = 0; b < 8; b++)
           bench::send_key(200 + b, bench::miss_key(), b == 0 ? 2 * phase : 0, STATUS_NO_MATCH);
+
+        // A second read may reuse the tag, so the return is taken before one can be issued.
+        while (memory.read_pending(next) && memory.times_read(next) == reads_before + 1) @(posedge aclk);
+        repeat (3) @(posedge aclk);
+        returned[phase][delay] = int'(return_cycle[tag] - last_accept_cycle[list]);
         wait_list_done(list);
         for (int l = 200; l < 208; l++) wait_list_done(l);
-        read_twice[phase][delay] = memory.times_read(next) != reads_before;
+        read_times[phase][delay] = memory.times_read(next) - reads_before;
+
+        // Receive taken once
+        bench::send_key(list, next_key, 0, STATUS_NO_MATCH);
+        wait_list_done(list);
+        bench::check_handles($sformatf("join beside a held fill, phase %0d, delay %0d", phase, delay));
         bench::send_flush(list);
         wait_list_done(list);
       end
     end
     quiet_check();
+    count_handles = 0;
 
-    // In each phase the block is read once up to some delay and twice from the next one on.
+    // Next block read once in every round, its return at a fixed count
     counts = "";
     for (int phase = 0; phase < 2; phase++) begin
-      int first_twice;
-      first_twice = -1;
       counts = {counts, $sformatf(", phase %0d:", phase)};
-      foreach (read_twice[phase][delay]) begin
-        counts = {counts, read_twice[phase][delay] ? " 2" : " 1"};
-        if (read_twice[phase][delay] && first_twice < 0) first_twice = delay;
-        else if (!read_twice[phase][delay] && first_twice >= 0)
-          bench::fail($sformatf("phase %0d: next block read once at delay %0d, after a second read at delay %0d",
-                                phase, delay, first_twice));
+      foreach (read_times[phase][delay]) begin
+        counts = {counts, $sformatf(" %0d:%0d", returned[phase][delay], read_times[phase][delay])};
+        if (read_times[phase][delay] != 1)
+          bench::fail($sformatf("phase %0d: next block read %0d times with the walk sent at delay %0d", phase,
+                                read_times[phase][delay], delay));
+        if (returned[phase][delay] != 21 - delay)
+          bench::fail($sformatf("phase %0d, delay %0d: next block returned %0d cycles after the walk, expected %0d",
+                                phase, delay, returned[phase][delay], 21 - delay));
       end
-      if (first_twice < 17 || first_twice > 21)
-        bench::fail($sformatf("phase %0d: first second read of the next block at delay %0d, expected 17 to 21", phase,
-                              first_twice));
     end
     $display("join beside a held fill: reads of the next block for delays 15 to 22%s", counts);
     bench::memory_defaults();
