@@ -359,12 +359,40 @@ Throughput
 
 Per arrival the slot port spends one cycle for each block compared, one for each entry macro 7 write, and a quarter of a fill (a block holds four entries). List state costs one read per arrival and a write only when the row changes, on two banks. The sustained workload spreads arrivals over 64 lists of 16 blocks with matches evenly in the first and second cached slot, with reads answered after 20 to 60 ``aclk`` cycles. It costs 1.5 compare cycles, 0.25 fill cycles and 0.125 entry macro 7 writes (half of the emptied blocks are second blocks, whose predecessor's link word is rewritten), 1.875 slot-port cycles per arrival against the goal of 2.0.
 
-Measured on the bench's workload (run ``test=workload``), the slot port spends 1.99 cycles per arrival and is busy in 96% of cycles. Fills run at 0.37 per arrival instead of 0.25, because blocks that are read ahead are also replaced and read again, and a refresh after an append costs a fill of its own. Ingress takes a new arrival every two cycles while restarts run between them, so the sustained rate is set by the slot port and the free contexts. The goal of 2.0 is missed by a few percent (2.03 to 2.12 over four seeds).
+The goal of 2.0 is missed by a few percent. The bench's workload gives 2.097 cycles per arrival (``test=workload,seed=1``) and 2.030 to 2.097 over seeds 1 to 4, and the rate grows with list length and host latency, as ``make rates`` measures it on four seeds each:
+
+.. list-table:: Sustained rate by list length and read latency (make rates)
+   :header-rows: 1
+
+   * - Blocks per list
+     - Read latency (aclk)
+     - Cycles per arrival
+   * - 6
+     - 20 to 60
+     - 2.003 to 2.025
+   * - 16
+     - 20 to 60
+     - 2.030 to 2.097
+   * - 22
+     - 20 to 60
+     - 2.034 to 2.082
+   * - 50
+     - 20 to 60
+     - 2.052 to 2.106
+   * - 16
+     - 1
+     - 2.106 to 2.137
+   * - 16
+     - 10
+     - 2.046 to 2.116
+   * - 16
+     - 100
+     - 2.047 to 2.316
 
 Two limits follow from the single-port macros.
 
-* With every match in the second slot, a steady state costs 2 compare cycles, a quarter of a fill and a quarter of an entry macro 7 write, 2.5 cycles per arrival.
-* Arrivals on one list are serialised by its walk. Each needs the park queue pop, a park macro read, a list-state read and the walk itself, one every six or seven cycles.
+* With every match in the second slot, a steady state costs 2 compare cycles, a quarter of a fill and a quarter of an entry macro 7 write, 2.5 cycles per arrival. The bench's case gives 3.177 (``test=latency,seed=2``), so the design misses this bound.
+* Arrivals on one list are serialised by its walk. Each needs the park queue pop, a park macro read, a list-state read and the walk itself, one every six or seven cycles. The bench gives 6.25 on a cached list and 6.521 on a list of 50 blocks that is read ahead as it is walked (``test=latency,seed=2``).
 
 Model checking
 --------------
