@@ -1942,27 +1942,49 @@ module tme_tb;
   // EMPTIED BLOCKS UNDER READ-AHEAD
   // Four arrivals back to back empty an uncached head X, and a fifth takes entry 1 of its successor Y. The
   // fill of X reads Y ahead, and each host latency moves the emptying of X to another point of Y's read,
-  // staging and fill. Y must then be read once, and the fifth walk reads neither X nor Y.
+  // staging and fill. Y must then be read once, and the fifth walk reads neither X nor Y. From 3 aclk the
+  // walk that empties X waits for Y's fill and writes Y's slot into the list state, and the contexts keep
+  // that slot apart. The second sweep therefore repeats 3 to 8 aclk on every walk context, with walks held
+  // at the host on other lists taking the lower contexts.
   task automatic emptied_head();
     string summary;
+    string context_summary;
     string misses;
     core_reset(4, 0);
     bench::memory_defaults();
     memory.write_latency_min = 1;
     memory.write_latency_max = 3;
     summary = "";
+    context_summary = "";
     misses = "";
-    for (int latency = 1; latency <= 8; latency++) begin
+    for (int round = 0; round < 24; round++) begin
       int list;
+      int held;
+      int latency;
+      string place;
+      block_t holders [$];
       block_t blocks [3];
       key_t head_keys [4];
       key_t next_key;
       int reads [3];
       int logged;
       int fifth_reads;
-      list = 220 + latency;
+      held = round < 8 ? 0 : round - 8;
+      latency = round < 8 ? round + 1 : 3 + held % 6;
+      place = round < 8 ? "" : $sformatf(" on context %0d", held);
+      list = 221 + round % 8;
       memory.read_latency_min = latency;
       memory.read_latency_max = latency;
+
+      // Lower contexts held
+      for (int h = 0; h < held; h++) begin
+        holders.push_back(bench::write_block(200 + h, 4'hf, STYLE_UNIQUE));
+        memory.read_latency_of[holders[h]] = 1000000;
+        bench::send_setup(200 + h, holders[h], 4'hf);
+        bench::send_key(200 + h, bench::miss_key(), 0, STATUS_NO_MATCH);
+      end
+      foreach (holders[h]) wait_read_issued(holders[h]);
+
       blocks[0] = bench::write_block(list, 4'hf, STYLE_UNIQUE);
       foreach (head_keys[k]) head_keys[k] = made_keys[k];
       blocks[1] = bench::write_block(list, 4'hf, STYLE_UNIQUE);
@@ -1981,6 +2003,10 @@ module tme_tb;
       logged = memory.read_log.size();
       wait_list_done(list);
       memory.log_reads = 0;
+      foreach (holders[h]) begin
+        memory.read_latency_of.delete(holders[h]);
+        memory.release_read(holders[h], 1);
+      end
       quiet_check();
 
       // Reads of the round
@@ -1988,15 +2014,18 @@ module tme_tb;
       for (int i = logged; i < memory.read_log.size(); i++)
         if (memory.read_log[i] == blocks[0] || memory.read_log[i] == blocks[1]) fifth_reads++;
       foreach (reads[b]) reads[b] = memory.times_read(blocks[b]) - reads[b];
-      summary = {summary, $sformatf(" %0d/%0d/%0d", reads[0], reads[1], reads[2])};
+      if (round < 8) summary = {summary, $sformatf(" %0d/%0d/%0d", reads[0], reads[1], reads[2])};
+      else context_summary = {context_summary, $sformatf(" %0d/%0d/%0d", reads[0], reads[1], reads[2])};
       if (reads[0] != 1 || reads[1] != 1 || reads[2] > 1 || fifth_reads != 0)
-        misses = {misses, $sformatf(" %0d aclk (%0d, %0d, %0d, fifth walk %0d)", latency, reads[0], reads[1],
-                                    reads[2], fifth_reads)};
+        misses = {misses, $sformatf(" %0d aclk%s (%0d, %0d, %0d, fifth walk %0d)", latency, place, reads[0],
+                                    reads[1], reads[2], fifth_reads)};
       bench::send_flush(list);
+      for (int h = 0; h < held; h++) bench::send_flush(200 + h);
       quiet_check();
     end
     memory.read_log.delete();
     $display("emptied head, reads of X/Y/Z at read latencies of 1 to 8 aclk:%s", summary);
+    $display("emptied head, reads of X/Y/Z on contexts 0 to 15:%s", context_summary);
     if (misses != "")
       bench::fail($sformatf("emptied head: reads of X, Y and Z, and of X or Y by the fifth walk, at latency%s", misses));
     bench::memory_defaults();
