@@ -2411,11 +2411,18 @@ module tme_tb;
   // head read, and four head reads behind them. The lists have their top four bits set, and the two
   // rounds give each row of the read table every low list bit both ways. A block filled under a wrong
   // list would be read a second time.
+  // Twenty-eight read-aheads held at the host fill the rows that read-ahead may take, and four walks then
+  // take the last four rows with their own reads. In the first round these are head reads. In the second
+  // each walk reads its cached head and then its uncached second block, so the four rows hold reads with a
+  // predecessor, which the fill must link behind the head. Every block is read once over both passes of
+  // walks.
   task automatic read_table_rows();
     for (int round = 0; round < 2; round++) begin
       int lists [32];
       block_t heads [32];
       block_t tails [28];
+      block_t seconds [32];
+      int second_tags [32];
       core_reset(4, 0);
       bench::memory_defaults();
       memory.read_latency_min = 8;
@@ -2430,25 +2437,39 @@ module tme_tb;
           bench::add_claims(lists[r], tails[r], 4'hf);
           bench::send_append(lists[r], tails[r], 4'hf);
           memory.read_latency_of[tails[r]] = 1600;
-        end else begin
+        end else if (round == 0) begin
           memory.read_latency_of[heads[r]] = 400;
+        end else begin
+          seconds[r] = bench::write_block(lists[r], 4'hf, STYLE_UNIQUE);
+          bench::add_claims(lists[r], seconds[r], 4'hf);
+          bench::send_append(lists[r], seconds[r], 4'hf);
+          memory.read_latency_of[seconds[r]] = 400;
         end
       end
       quiet_check();
       memory.reads_of.delete();
 
+      // Rows 0 to 27 by read-ahead
       for (int r = 0; r < 28; r++) begin
         bench::send_key(lists[r], bench::take_claim(lists[r], 0), 0, STATUS_MATCH);
         wait_read_issued(tails[r]);
       end
-      for (int r = 28; r < 32; r++) bench::send_key(lists[r], bench::take_claim(lists[r], 0), 0, STATUS_MATCH);
-      for (int r = 28; r < 32; r++) wait_read_issued(heads[r]);
+
+      // Rows 28 to 31 by own reads, one list at a time in the second round
+      for (int r = 28; r < 32; r++) begin
+        bench::send_key(lists[r], bench::take_claim(lists[r], round), 0, STATUS_MATCH);
+        if (round == 1) begin
+          wait_read_issued(seconds[r]);
+          second_tags[r] = memory.read_tag(seconds[r]);
+        end
+      end
+      for (int r = 28; r < 32; r++) wait_read_issued(round == 0 ? heads[r] : seconds[r]);
       if (memory.reads.size() != 32)
         bench::fail($sformatf("%0d reads outstanding, expected every read tag in use", memory.reads.size()));
       quiet_check();
 
       for (int r = 0; r < 32; r++)
-        bench::send_key(lists[r], bench::take_claim(lists[r], r < 28 ? 1 : 0), 0, STATUS_MATCH);
+        bench::send_key(lists[r], bench::take_claim(lists[r], r < 28 ? 1 : round), 0, STATUS_MATCH);
       quiet_check();
       for (int r = 0; r < 32; r++) begin
         if (memory.times_read(heads[r]) != 1)
@@ -2456,6 +2477,9 @@ module tme_tb;
         if (r < 28 && memory.times_read(tails[r]) != 1)
           bench::fail($sformatf("list %0d: block %h read %0d times", lists[r], tails[r],
                                 memory.times_read(tails[r])));
+        if (r >= 28 && round == 1 && memory.times_read(seconds[r]) != 1)
+          bench::fail($sformatf("list %0d: second block %h read %0d times after an own read in tag %0d", lists[r],
+                                seconds[r], memory.times_read(seconds[r]), second_tags[r]));
       end
       bench::memory_defaults();
     end
