@@ -2955,10 +2955,13 @@ module tme_tb;
   // cycle (phase 1). The read is returned at a fixed aclk edge and the walk is sent a swept number of clk
   // cycles later, so that the earlier walks join the read while it is out and the later ones join the staged
   // row in their own cycle B. The block must be read once at every delay, and the walk must be woken and take
-  // its receive once. Delay d gives a return 21 - d cycles after the walk's acceptance.
+  // its receive once. Delay d gives a return 21 - d cycles after the walk's acceptance. The join compares
+  // every row apart, so delays 19 to 22 are repeated with the read in tags 19 and 25, with read-aheads held
+  // at the host in the tags below.
   task automatic join_beside_held_fill();
-    int read_times [2][int];
-    int returned [2][int];
+    int read_times [3][2][int];
+    int returned [3][2][int];
+    int tags [3];
     string counts;
     core_reset(4, 0);
     bench::memory_defaults();
@@ -2974,73 +2977,100 @@ module tme_tb;
     quiet_check();
 
     count_handles = 1;
-    for (int delay = 15; delay < 23; delay++) begin
-      for (int phase = 0; phase < 2; phase++) begin
-        int list;
-        int tag;
-        int reads_before;
-        block_t head, next;
-        key_t head_key, next_key;
-        list = 100 + 2 * delay + phase;
-        head = bench::write_block(list, 4'hf, STYLE_UNIQUE);
-        head_key = made_keys[0];
-        next = bench::write_block(list, 4'hf, STYLE_UNIQUE);
-        next_key = made_keys[2];
-        reads_before = memory.times_read(next);
-        bench::send_setup(list, head, 4'hf);
-        bench::send_append(list, next, 4'hf);
+    tags = '{0, 19, 25};
+    for (int place = 0; place < 3; place++) begin
+      block_t held [$];
 
-        // Next block read ahead behind the first walk and held
-        memory.read_latency_of[next] = 1000000;
-        bench::send_key(list, head_key, 0, STATUS_MATCH, 0);
-        wait_read_issued(next);
-        wait_list_done(list);
-        cycles(20);
-
-        // Read returned 16 aclk cycles after an edge in phase, walk sent delay clk cycles after it
-        tag = memory.read_tag(next);
-        aclk_in_phase();
-        memory.release_read(next, 16);
-        memory.read_latency_of.delete(next);
-        cycles(delay);
-        bench::send_key(list, next_key, 0, STATUS_MATCH, 2);
-        for (int b = 0; b < 8; b++)
-          bench::send_key(200 + b, bench::miss_key(), b == 0 ? 2 * phase : 0, STATUS_NO_MATCH);
-
-        // A second read may reuse the tag, so the return is taken before one can be issued.
-        while (memory.read_pending(next) && memory.times_read(next) == reads_before + 1) @(posedge aclk);
-        repeat (3) @(posedge aclk);
-        returned[phase][delay] = int'(return_cycle[tag] - last_accept_cycle[list]);
-        wait_list_done(list);
-        for (int l = 200; l < 208; l++) wait_list_done(l);
-        read_times[phase][delay] = memory.times_read(next) - reads_before;
-
-        // Receive taken once
-        bench::send_key(list, next_key, 0, STATUS_NO_MATCH);
-        wait_list_done(list);
-        bench::check_handles($sformatf("join beside a held fill, phase %0d, delay %0d", phase, delay));
-        bench::send_flush(list);
-        wait_list_done(list);
+      // Tags below the join's read
+      for (int h = 0; h < tags[place]; h++) begin
+        block_t block;
+        hold_read_ahead(300 + h, block);
+        held.push_back(block);
       end
+      foreach (held[h]) wait_list_done(300 + h);
+
+      for (int delay = place == 0 ? 15 : 19; delay < 23; delay++) begin
+        for (int phase = 0; phase < 2; phase++) begin
+          int list;
+          int tag;
+          int reads_before;
+          block_t head, next;
+          key_t head_key, next_key;
+          list = 100 + 2 * delay + phase;
+          head = bench::write_block(list, 4'hf, STYLE_UNIQUE);
+          head_key = made_keys[0];
+          next = bench::write_block(list, 4'hf, STYLE_UNIQUE);
+          next_key = made_keys[2];
+          reads_before = memory.times_read(next);
+          bench::send_setup(list, head, 4'hf);
+          bench::send_append(list, next, 4'hf);
+
+          // Next block read ahead behind the first walk and held
+          memory.read_latency_of[next] = 1000000;
+          bench::send_key(list, head_key, 0, STATUS_MATCH, 0);
+          wait_read_issued(next);
+          wait_list_done(list);
+          cycles(20);
+
+          // Read returned 16 aclk cycles after an edge in phase, walk sent delay clk cycles after it
+          tag = memory.read_tag(next);
+          if (tag != tags[place])
+            bench::fail($sformatf("join beside a held fill: next block read in tag %0d, expected %0d", tag,
+                                  tags[place]));
+          aclk_in_phase();
+          memory.release_read(next, 16);
+          memory.read_latency_of.delete(next);
+          cycles(delay);
+          bench::send_key(list, next_key, 0, STATUS_MATCH, 2);
+          for (int b = 0; b < 8; b++)
+            bench::send_key(200 + b, bench::miss_key(), b == 0 ? 2 * phase : 0, STATUS_NO_MATCH);
+
+          // A second read may reuse the tag, so the return is taken before one can be issued.
+          while (memory.read_pending(next) && memory.times_read(next) == reads_before + 1) @(posedge aclk);
+          repeat (3) @(posedge aclk);
+          returned[place][phase][delay] = int'(return_cycle[tag] - last_accept_cycle[list]);
+          wait_list_done(list);
+          for (int l = 200; l < 208; l++) wait_list_done(l);
+          read_times[place][phase][delay] = memory.times_read(next) - reads_before;
+
+          // Receive taken once
+          bench::send_key(list, next_key, 0, STATUS_NO_MATCH);
+          wait_list_done(list);
+          bench::check_handles($sformatf("join beside a held fill, tag %0d, phase %0d, delay %0d", tags[place],
+                                         phase, delay));
+          bench::send_flush(list);
+          wait_list_done(list);
+        end
+      end
+
+      // Held read-aheads dropped
+      foreach (held[h]) bench::send_flush(300 + h);
+      foreach (held[h]) wait_list_done(300 + h);
+      memory.read_latency_of.delete();
+      foreach (held[h]) memory.release_read(held[h], 1);
     end
     quiet_check();
     count_handles = 0;
 
     // Next block read once in every round, its return at a fixed count
-    counts = "";
-    for (int phase = 0; phase < 2; phase++) begin
-      counts = {counts, $sformatf(", phase %0d:", phase)};
-      foreach (read_times[phase][delay]) begin
-        counts = {counts, $sformatf(" %0d:%0d", returned[phase][delay], read_times[phase][delay])};
-        if (read_times[phase][delay] != 1)
-          bench::fail($sformatf("phase %0d: next block read %0d times with the walk sent at delay %0d", phase,
-                                read_times[phase][delay], delay));
-        if (returned[phase][delay] != 21 - delay)
-          bench::fail($sformatf("phase %0d, delay %0d: next block returned %0d cycles after the walk, expected %0d",
-                                phase, delay, returned[phase][delay], 21 - delay));
+    for (int place = 0; place < 3; place++) begin
+      counts = "";
+      for (int phase = 0; phase < 2; phase++) begin
+        counts = {counts, $sformatf(", phase %0d:", phase)};
+        foreach (read_times[place][phase][delay]) begin
+          counts = {counts, $sformatf(" %0d:%0d", returned[place][phase][delay], read_times[place][phase][delay])};
+          if (read_times[place][phase][delay] != 1)
+            bench::fail($sformatf("tag %0d, phase %0d: next block read %0d times with the walk sent at delay %0d",
+                                  tags[place], phase, read_times[place][phase][delay], delay));
+          if (returned[place][phase][delay] != 21 - delay)
+            bench::fail($sformatf(
+                "tag %0d, phase %0d, delay %0d: next block returned %0d cycles after the walk, expected %0d",
+                tags[place], phase, delay, returned[place][phase][delay], 21 - delay));
+        end
       end
+      $display("join beside a held fill: reads of the next block in tag %0d for delays %0d to 22%s", tags[place],
+               place == 0 ? 15 : 19, counts);
     end
-    $display("join beside a held fill: reads of the next block for delays 15 to 22%s", counts);
     bench::memory_defaults();
   endtask
 
