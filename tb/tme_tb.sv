@@ -1942,27 +1942,49 @@ module tme_tb;
   // EMPTIED BLOCKS UNDER READ-AHEAD
   // Four arrivals back to back empty an uncached head X, and a fifth takes entry 1 of its successor Y. The
   // fill of X reads Y ahead, and each host latency moves the emptying of X to another point of Y's read,
-  // staging and fill. Y must then be read once, and the fifth walk reads neither X nor Y.
+  // staging and fill. Y must then be read once, and the fifth walk reads neither X nor Y. From 3 aclk the
+  // walk that empties X waits for Y's fill and writes Y's slot into the list state, and the contexts keep
+  // that slot apart. The second sweep therefore repeats 3 to 8 aclk on every walk context, with walks held
+  // at the host on other lists taking the lower contexts.
   task automatic emptied_head();
     string summary;
+    string context_summary;
     string misses;
     core_reset(4, 0);
     bench::memory_defaults();
     memory.write_latency_min = 1;
     memory.write_latency_max = 3;
     summary = "";
+    context_summary = "";
     misses = "";
-    for (int latency = 1; latency <= 8; latency++) begin
+    for (int round = 0; round < 24; round++) begin
       int list;
+      int held;
+      int latency;
+      string place;
+      block_t holders [$];
       block_t blocks [3];
       key_t head_keys [4];
       key_t next_key;
       int reads [3];
       int logged;
       int fifth_reads;
-      list = 220 + latency;
+      held = round < 8 ? 0 : round - 8;
+      latency = round < 8 ? round + 1 : 3 + held % 6;
+      place = round < 8 ? "" : $sformatf(" on context %0d", held);
+      list = 221 + round % 8;
       memory.read_latency_min = latency;
       memory.read_latency_max = latency;
+
+      // Lower contexts held
+      for (int h = 0; h < held; h++) begin
+        holders.push_back(bench::write_block(200 + h, 4'hf, STYLE_UNIQUE));
+        memory.read_latency_of[holders[h]] = 1000000;
+        bench::send_setup(200 + h, holders[h], 4'hf);
+        bench::send_key(200 + h, bench::miss_key(), 0, STATUS_NO_MATCH);
+      end
+      foreach (holders[h]) wait_read_issued(holders[h]);
+
       blocks[0] = bench::write_block(list, 4'hf, STYLE_UNIQUE);
       foreach (head_keys[k]) head_keys[k] = made_keys[k];
       blocks[1] = bench::write_block(list, 4'hf, STYLE_UNIQUE);
@@ -1981,6 +2003,10 @@ module tme_tb;
       logged = memory.read_log.size();
       wait_list_done(list);
       memory.log_reads = 0;
+      foreach (holders[h]) begin
+        memory.read_latency_of.delete(holders[h]);
+        memory.release_read(holders[h], 1);
+      end
       quiet_check();
 
       // Reads of the round
@@ -1988,15 +2014,18 @@ module tme_tb;
       for (int i = logged; i < memory.read_log.size(); i++)
         if (memory.read_log[i] == blocks[0] || memory.read_log[i] == blocks[1]) fifth_reads++;
       foreach (reads[b]) reads[b] = memory.times_read(blocks[b]) - reads[b];
-      summary = {summary, $sformatf(" %0d/%0d/%0d", reads[0], reads[1], reads[2])};
+      if (round < 8) summary = {summary, $sformatf(" %0d/%0d/%0d", reads[0], reads[1], reads[2])};
+      else context_summary = {context_summary, $sformatf(" %0d/%0d/%0d", reads[0], reads[1], reads[2])};
       if (reads[0] != 1 || reads[1] != 1 || reads[2] > 1 || fifth_reads != 0)
-        misses = {misses, $sformatf(" %0d aclk (%0d, %0d, %0d, fifth walk %0d)", latency, reads[0], reads[1],
-                                    reads[2], fifth_reads)};
+        misses = {misses, $sformatf(" %0d aclk%s (%0d, %0d, %0d, fifth walk %0d)", latency, place, reads[0],
+                                    reads[1], reads[2], fifth_reads)};
       bench::send_flush(list);
+      for (int h = 0; h < held; h++) bench::send_flush(200 + h);
       quiet_check();
     end
     memory.read_log.delete();
     $display("emptied head, reads of X/Y/Z at read latencies of 1 to 8 aclk:%s", summary);
+    $display("emptied head, reads of X/Y/Z on contexts 0 to 15:%s", context_summary);
     if (misses != "")
       bench::fail($sformatf("emptied head: reads of X, Y and Z, and of X or Y by the fifth walk, at latency%s", misses));
     bench::memory_defaults();
@@ -2382,11 +2411,18 @@ module tme_tb;
   // head read, and four head reads behind them. The lists have their top four bits set, and the two
   // rounds give each row of the read table every low list bit both ways. A block filled under a wrong
   // list would be read a second time.
+  // Twenty-eight read-aheads held at the host fill the rows that read-ahead may take, and four walks then
+  // take the last four rows with their own reads. In the first round these are head reads. In the second
+  // each walk reads its cached head and then its uncached second block, so the four rows hold reads with a
+  // predecessor, which the fill must link behind the head. Every block is read once over both passes of
+  // walks.
   task automatic read_table_rows();
     for (int round = 0; round < 2; round++) begin
       int lists [32];
       block_t heads [32];
       block_t tails [28];
+      block_t seconds [32];
+      int second_tags [32];
       core_reset(4, 0);
       bench::memory_defaults();
       memory.read_latency_min = 8;
@@ -2401,25 +2437,39 @@ module tme_tb;
           bench::add_claims(lists[r], tails[r], 4'hf);
           bench::send_append(lists[r], tails[r], 4'hf);
           memory.read_latency_of[tails[r]] = 1600;
-        end else begin
+        end else if (round == 0) begin
           memory.read_latency_of[heads[r]] = 400;
+        end else begin
+          seconds[r] = bench::write_block(lists[r], 4'hf, STYLE_UNIQUE);
+          bench::add_claims(lists[r], seconds[r], 4'hf);
+          bench::send_append(lists[r], seconds[r], 4'hf);
+          memory.read_latency_of[seconds[r]] = 400;
         end
       end
       quiet_check();
       memory.reads_of.delete();
 
+      // Rows 0 to 27 by read-ahead
       for (int r = 0; r < 28; r++) begin
         bench::send_key(lists[r], bench::take_claim(lists[r], 0), 0, STATUS_MATCH);
         wait_read_issued(tails[r]);
       end
-      for (int r = 28; r < 32; r++) bench::send_key(lists[r], bench::take_claim(lists[r], 0), 0, STATUS_MATCH);
-      for (int r = 28; r < 32; r++) wait_read_issued(heads[r]);
+
+      // Rows 28 to 31 by own reads, one list at a time in the second round
+      for (int r = 28; r < 32; r++) begin
+        bench::send_key(lists[r], bench::take_claim(lists[r], round), 0, STATUS_MATCH);
+        if (round == 1) begin
+          wait_read_issued(seconds[r]);
+          second_tags[r] = memory.read_tag(seconds[r]);
+        end
+      end
+      for (int r = 28; r < 32; r++) wait_read_issued(round == 0 ? heads[r] : seconds[r]);
       if (memory.reads.size() != 32)
         bench::fail($sformatf("%0d reads outstanding, expected every read tag in use", memory.reads.size()));
       quiet_check();
 
       for (int r = 0; r < 32; r++)
-        bench::send_key(lists[r], bench::take_claim(lists[r], r < 28 ? 1 : 0), 0, STATUS_MATCH);
+        bench::send_key(lists[r], bench::take_claim(lists[r], r < 28 ? 1 : round), 0, STATUS_MATCH);
       quiet_check();
       for (int r = 0; r < 32; r++) begin
         if (memory.times_read(heads[r]) != 1)
@@ -2427,6 +2477,9 @@ module tme_tb;
         if (r < 28 && memory.times_read(tails[r]) != 1)
           bench::fail($sformatf("list %0d: block %h read %0d times", lists[r], tails[r],
                                 memory.times_read(tails[r])));
+        if (r >= 28 && round == 1 && memory.times_read(seconds[r]) != 1)
+          bench::fail($sformatf("list %0d: second block %h read %0d times after an own read in tag %0d", lists[r],
+                                seconds[r], memory.times_read(seconds[r]), second_tags[r]));
       end
       bench::memory_defaults();
     end
@@ -2902,10 +2955,13 @@ module tme_tb;
   // cycle (phase 1). The read is returned at a fixed aclk edge and the walk is sent a swept number of clk
   // cycles later, so that the earlier walks join the read while it is out and the later ones join the staged
   // row in their own cycle B. The block must be read once at every delay, and the walk must be woken and take
-  // its receive once. Delay d gives a return 21 - d cycles after the walk's acceptance.
+  // its receive once. Delay d gives a return 21 - d cycles after the walk's acceptance. The join compares
+  // every row apart, so delays 19 to 22 are repeated with the read in tags 19 and 25, with read-aheads held
+  // at the host in the tags below.
   task automatic join_beside_held_fill();
-    int read_times [2][int];
-    int returned [2][int];
+    int read_times [3][2][int];
+    int returned [3][2][int];
+    int tags [3];
     string counts;
     core_reset(4, 0);
     bench::memory_defaults();
@@ -2921,73 +2977,100 @@ module tme_tb;
     quiet_check();
 
     count_handles = 1;
-    for (int delay = 15; delay < 23; delay++) begin
-      for (int phase = 0; phase < 2; phase++) begin
-        int list;
-        int tag;
-        int reads_before;
-        block_t head, next;
-        key_t head_key, next_key;
-        list = 100 + 2 * delay + phase;
-        head = bench::write_block(list, 4'hf, STYLE_UNIQUE);
-        head_key = made_keys[0];
-        next = bench::write_block(list, 4'hf, STYLE_UNIQUE);
-        next_key = made_keys[2];
-        reads_before = memory.times_read(next);
-        bench::send_setup(list, head, 4'hf);
-        bench::send_append(list, next, 4'hf);
+    tags = '{0, 19, 25};
+    for (int place = 0; place < 3; place++) begin
+      block_t held [$];
 
-        // Next block read ahead behind the first walk and held
-        memory.read_latency_of[next] = 1000000;
-        bench::send_key(list, head_key, 0, STATUS_MATCH, 0);
-        wait_read_issued(next);
-        wait_list_done(list);
-        cycles(20);
-
-        // Read returned 16 aclk cycles after an edge in phase, walk sent delay clk cycles after it
-        tag = memory.read_tag(next);
-        aclk_in_phase();
-        memory.release_read(next, 16);
-        memory.read_latency_of.delete(next);
-        cycles(delay);
-        bench::send_key(list, next_key, 0, STATUS_MATCH, 2);
-        for (int b = 0; b < 8; b++)
-          bench::send_key(200 + b, bench::miss_key(), b == 0 ? 2 * phase : 0, STATUS_NO_MATCH);
-
-        // A second read may reuse the tag, so the return is taken before one can be issued.
-        while (memory.read_pending(next) && memory.times_read(next) == reads_before + 1) @(posedge aclk);
-        repeat (3) @(posedge aclk);
-        returned[phase][delay] = int'(return_cycle[tag] - last_accept_cycle[list]);
-        wait_list_done(list);
-        for (int l = 200; l < 208; l++) wait_list_done(l);
-        read_times[phase][delay] = memory.times_read(next) - reads_before;
-
-        // Receive taken once
-        bench::send_key(list, next_key, 0, STATUS_NO_MATCH);
-        wait_list_done(list);
-        bench::check_handles($sformatf("join beside a held fill, phase %0d, delay %0d", phase, delay));
-        bench::send_flush(list);
-        wait_list_done(list);
+      // Tags below the join's read
+      for (int h = 0; h < tags[place]; h++) begin
+        block_t block;
+        hold_read_ahead(300 + h, block);
+        held.push_back(block);
       end
+      foreach (held[h]) wait_list_done(300 + h);
+
+      for (int delay = place == 0 ? 15 : 19; delay < 23; delay++) begin
+        for (int phase = 0; phase < 2; phase++) begin
+          int list;
+          int tag;
+          int reads_before;
+          block_t head, next;
+          key_t head_key, next_key;
+          list = 100 + 2 * delay + phase;
+          head = bench::write_block(list, 4'hf, STYLE_UNIQUE);
+          head_key = made_keys[0];
+          next = bench::write_block(list, 4'hf, STYLE_UNIQUE);
+          next_key = made_keys[2];
+          reads_before = memory.times_read(next);
+          bench::send_setup(list, head, 4'hf);
+          bench::send_append(list, next, 4'hf);
+
+          // Next block read ahead behind the first walk and held
+          memory.read_latency_of[next] = 1000000;
+          bench::send_key(list, head_key, 0, STATUS_MATCH, 0);
+          wait_read_issued(next);
+          wait_list_done(list);
+          cycles(20);
+
+          // Read returned 16 aclk cycles after an edge in phase, walk sent delay clk cycles after it
+          tag = memory.read_tag(next);
+          if (tag != tags[place])
+            bench::fail($sformatf("join beside a held fill: next block read in tag %0d, expected %0d", tag,
+                                  tags[place]));
+          aclk_in_phase();
+          memory.release_read(next, 16);
+          memory.read_latency_of.delete(next);
+          cycles(delay);
+          bench::send_key(list, next_key, 0, STATUS_MATCH, 2);
+          for (int b = 0; b < 8; b++)
+            bench::send_key(200 + b, bench::miss_key(), b == 0 ? 2 * phase : 0, STATUS_NO_MATCH);
+
+          // A second read may reuse the tag, so the return is taken before one can be issued.
+          while (memory.read_pending(next) && memory.times_read(next) == reads_before + 1) @(posedge aclk);
+          repeat (3) @(posedge aclk);
+          returned[place][phase][delay] = int'(return_cycle[tag] - last_accept_cycle[list]);
+          wait_list_done(list);
+          for (int l = 200; l < 208; l++) wait_list_done(l);
+          read_times[place][phase][delay] = memory.times_read(next) - reads_before;
+
+          // Receive taken once
+          bench::send_key(list, next_key, 0, STATUS_NO_MATCH);
+          wait_list_done(list);
+          bench::check_handles($sformatf("join beside a held fill, tag %0d, phase %0d, delay %0d", tags[place],
+                                         phase, delay));
+          bench::send_flush(list);
+          wait_list_done(list);
+        end
+      end
+
+      // Held read-aheads dropped
+      foreach (held[h]) bench::send_flush(300 + h);
+      foreach (held[h]) wait_list_done(300 + h);
+      memory.read_latency_of.delete();
+      foreach (held[h]) memory.release_read(held[h], 1);
     end
     quiet_check();
     count_handles = 0;
 
     // Next block read once in every round, its return at a fixed count
-    counts = "";
-    for (int phase = 0; phase < 2; phase++) begin
-      counts = {counts, $sformatf(", phase %0d:", phase)};
-      foreach (read_times[phase][delay]) begin
-        counts = {counts, $sformatf(" %0d:%0d", returned[phase][delay], read_times[phase][delay])};
-        if (read_times[phase][delay] != 1)
-          bench::fail($sformatf("phase %0d: next block read %0d times with the walk sent at delay %0d", phase,
-                                read_times[phase][delay], delay));
-        if (returned[phase][delay] != 21 - delay)
-          bench::fail($sformatf("phase %0d, delay %0d: next block returned %0d cycles after the walk, expected %0d",
-                                phase, delay, returned[phase][delay], 21 - delay));
+    for (int place = 0; place < 3; place++) begin
+      counts = "";
+      for (int phase = 0; phase < 2; phase++) begin
+        counts = {counts, $sformatf(", phase %0d:", phase)};
+        foreach (read_times[place][phase][delay]) begin
+          counts = {counts, $sformatf(" %0d:%0d", returned[place][phase][delay], read_times[place][phase][delay])};
+          if (read_times[place][phase][delay] != 1)
+            bench::fail($sformatf("tag %0d, phase %0d: next block read %0d times with the walk sent at delay %0d",
+                                  tags[place], phase, read_times[place][phase][delay], delay));
+          if (returned[place][phase][delay] != 21 - delay)
+            bench::fail($sformatf(
+                "tag %0d, phase %0d, delay %0d: next block returned %0d cycles after the walk, expected %0d",
+                tags[place], phase, delay, returned[place][phase][delay], 21 - delay));
+        end
       end
+      $display("join beside a held fill: reads of the next block in tag %0d for delays %0d to 22%s", tags[place],
+               place == 0 ? 15 : 19, counts);
     end
-    $display("join beside a held fill: reads of the next block for delays 15 to 22%s", counts);
     bench::memory_defaults();
   endtask
 
