@@ -750,7 +750,7 @@ Floorplan
 
 The outline is an L: a 2:1 bounding box W by W/2 with its south-east corner, W/3 wide and W/4 tall, removed for the NIC's receive header parser. The die is the bounding box. The notch gets a hard placement blockage and an obstruction on every routing and cut layer, and no rows.
 
-The outline was fixed at RTL freeze from 52% starting utilisation, counted as synthesised cell area plus macro area over the L-shaped core. The macros take 18,878 um2 (eleven 256x128 at 1,404.5 um2, eight 64x64 register files at 234.1 um2 and the 64x256 at 1,556.1 um2). For a core margin m of 2.16 um the L's core is 5W^2/12 - 3mW + 4m^2. The first synthesis gave 17,566 um2 of cells and W = 417.9 um, and W was taken as 420 um, a multiple of 6 um, so that W/3 and W/4 fall on whole microns. The die is therefore 420 by 210 um, the notch 140 by 105 um and the L's core 70,797 um2 (70,706 um2 once its edges snap to the rows and sites, as the floorplan check reads it). The RTL of this checkout synthesises to 19,399 um2 of cells (pass-17), so cells and macros start at 54.1% of the L. That misses the 52% target by more than the floorplan check's 1.5 points, and is listed as a miss. After routing, standard cells, taps and macros cover 61.7% of the L (pass-2, on the RTL before the freeze), fill and decap aside.
+The outline was fixed at RTL freeze from 52% starting utilisation, counted as synthesised cell area plus macro area over the L-shaped core. The macros take 18,878 um2 (eleven 256x128 at 1,404.5 um2, eight 64x64 register files at 234.1 um2 and the 64x256 at 1,556.1 um2). For a core margin m of 2.16 um the L's core is 5W^2/12 - 3mW + 4m^2. The first synthesis gave 17,566 um2 of cells and W = 417.9 um, and W was taken as 420 um, a multiple of 6 um, so that W/3 and W/4 fall on whole microns. The die is therefore 420 by 210 um, the notch 140 by 105 um and the L's core 70,797 um2 (70,706 um2 once its edges snap to the rows and sites, as the floorplan check reads it). The RTL of this checkout synthesises to 19,613 um2 of cells (pass-18), so cells and macros start at 54.4% of the L. That misses the 52% target by more than the floorplan check's 1.5 points, and is listed as a miss. After routing, standard cells, taps and macros cover 61.7% of the L (pass-2, on the RTL before the freeze), fill and decap aside.
 
 .. list-table:: Regions (420 by 210 um die)
    :header-rows: 1
