@@ -276,6 +276,26 @@ One row for each run that decided something. Timing is at the slow corner with t
      - not run
      - 24,987.5 placed
      - 143,989 synthesised, 180,409 placed
+   * - `pass-17`_ (RTL of 2961dea on the 420 by 210 um outline fixed at RTL freeze, 8 threads)
+     - global route, failed with 64 overflows at the notch's inner corner
+     - -65.3 placed (``u_readeng.accept_addr`` from ``u_walk.decide_kept``); -63.9 after the tree and its repairs (a step gate copy's enable)
+     - -0.20 placed, -0.90 after the tree
+     - +262.2 placed
+     - met after 23,440 delay cells and 1,891 hold buffers
+     - 64 after 30 extra iterations; 35 after 45 of 60 in a second run, stopped
+     - not run
+     - 19,399 synthesised, 25,005.7 placed
+     - 143,989 synthesised, 180,253 placed, 208,629 after the tree
+   * - `pass-18`_ (RTL of 912d7ab, reads kept behind emptied blocks, half density at the notch's inner corner, 6 threads, 8 for global route)
+     - clock tree; global route started
+     - -46.4 placed (the slot entry macros' address); -59.3 after the tree and its repairs (``u_readeng.fill_pred_valid``)
+     - -0.24 placed, -1.71 after the tree
+     - +252.5 placed
+     - met after 23,571 delay cells and 1,582 hold buffers
+     - not finished
+     - not run
+     - 19,613 synthesised, 25,291.4 placed
+     - 146,454 synthesised, 183,027 placed, 211,955 after the tree
    * - `route-1`_ (pass-14's route stage database: setup repair against the placement estimate, then every net routed again, 4 and 6 threads)
      - global route
      - -56.2 after the repair on the placement estimate, -181.1 on its incremental routes, -54.5 routed again (``u_ingress.l_bank``, then the owner check at -49.2)
@@ -373,6 +393,8 @@ One row for each run that decided something. Timing is at the slow corner with t
 .. _pass-14: tenth_pass.rst#pass-14
 .. _pass-15: eleventh_pass.rst#pass-15
 .. _pass-16: eleventh_pass.rst#pass-16
+.. _pass-17: twelfth_pass.rst#pass-17
+.. _pass-18: twelfth_pass.rst#pass-18
 .. _route-1: eleventh_pass.rst#where-the-repairs-lose
 .. _place-10: eleventh_pass.rst#owner-check-and-busy-lookup
 .. _place-11: eleventh_pass.rst#owner-check-and-busy-lookup
@@ -491,6 +513,12 @@ Function and crossing runs
    * - cov-14
      - ``signoff run --only lock,design,bench,coverage`` on the same RTL and bench, 3 cores, 6 minutes
      - lines 99.4%, branches 98.8%
+   * - mutants-19
+     - ``signoff run --only lock,design,bench,mutants`` on the RTL that keeps reads behind emptied blocks (912d7ab) with the bench that moves the read-ahead tests onto read tags 19, 25 and 29 and every walk context, 4 cores, 11 minutes
+     - bench passed, 16 of 16 runs; 29 of 30 caught (at least 26), 17 of 20 in control logic (at least 14), survivors 8, 90, 91 and 96
+   * - cov-15
+     - ``signoff run --only lock,design,bench,coverage`` on the same RTL and bench, 4 cores
+     - lines 99.4% (1,528 of 1,537), branches 98.9% (711 of 719)
 
 The RTL of pass-12 opens the step, read-row and chase gates on registered terms, and starts a walk from a registered one-hot of the start context and from flags of the list-state row (mutants-13). The bench sees little of the difference between these forms and the plain ones: of nine copies of the RTL broken by hand, one fault each, the bench alone failed only four. Each new form now has an assertion in the RTL against its plain form, for simulation only, and each copy failed the sign-off bench on its own assertion:
 
