@@ -74,7 +74,16 @@ Detailed placement takes every blockage as hard, so the hook ahead of the placem
 
 That is within the specification's -56 ps for placement. The read engine's accept copy that failed pass-17 by 65.3 ps is met, and the list-state write row, whose head slot now also selects the slot that a waiting walk was given, is the second family.
 
-The clock tree stage on 6 threads ended at -59.3 ps (TNS -1.71 ns) at the read engine's ``fill_pred_valid``, a register that the fill's wait now reads in cycle A, with hold met at both corners (+13.7 ps at worst) after 23,571 delay cells and 1,582 hold buffers, and 211,955 cells. The core clock reached its registers and macros from 259.4 to 400.3 ps at the slow corner (138.0 ps of skew) and the host clock from 144.0 to 229.0 ps. Global routing with the corner relief was started from this database; it had not finished when this record was written.
+The clock tree stage on 6 threads ended at -59.3 ps (TNS -1.71 ns) at the read engine's ``fill_pred_valid``, a register that the fill's wait now reads in cycle A, with hold met at both corners (+13.7 ps at worst) after 23,571 delay cells and 1,582 hold buffers, and 211,955 cells. The core clock reached its registers and macros from 259.4 to 400.3 ps at the slow corner (138.0 ps of skew) and the host clock from 144.0 to 229.0 ps. Global routing with the corner relief ended without overflow after 12 extra iterations, with 2,265,728 um of wire (pass-17: 2,312,683 um and 64 overflows after 30), in 465 s on 8 threads. Before the route stage's repairs the core clock stood at:
+
+.. code-block:: text
+
+   u_walk.miss_addr[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1354.39 1490.17 -135.78 (VIOLATED)
+   worst slack max -135.78
+   tns max -16478.10
+   worst slack min -8.57
+
+The loss from -59.3 ps after the tree to -135.8 ps is the loss of the first global routing on paths across the context array that pass-15 showed, still not traced net by net. Hold missed by 8.6 ps at the fast corner on a scan input, and the core clock's insertion grew to 269.2 to 425.1 ps. The stage's repairs were still running when this record was written.
 
 Checks seen to fail
 -------------------
