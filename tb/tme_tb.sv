@@ -2635,6 +2635,55 @@ module tme_tb;
     bench::memory_defaults();
   endtask
 
+  // A walk's own read waits in the decision while every tag is taken, and the read-ahead register, idle by
+  // then, still holds the block of the last read-ahead, whose read is held at the host. The walk's key matches
+  // an entry of that block and none of its own head. Once a tag comes free, the walk must read its own head,
+  // once, and end with no match.
+  task automatic own_read_without_tag();
+    block_t held [28];
+    key_t   held_key;
+    block_t heads [47];
+    core_reset(4, 0);
+    bench::memory_defaults();
+    memory.read_latency_min = 8;
+    memory.read_latency_max = 8;
+    memory.reads_of.delete();
+
+    // Twenty-eight read-aheads and four head reads held at the host
+    for (int r = 0; r < 28; r++) hold_read_ahead(r, held[r]);
+    held_key = made_keys[1];
+    for (int l = 40; l < 44; l++) begin
+      heads[l] = bench::write_block(l, 4'hf, STYLE_UNIQUE);
+      memory.read_latency_of[heads[l]] = 1000000;
+      bench::send_setup(l, heads[l], 4'hf);
+    end
+    heads[46] = bench::write_block(46, 4'hf, STYLE_UNIQUE);
+    bench::send_setup(46, heads[46], 4'hf);
+    for (int l = 40; l < 44; l++) wait_list_done(l);
+    wait_list_done(46);
+    for (int l = 40; l < 44; l++) bench::send_key(l, bench::miss_key(), 0, STATUS_NO_MATCH);
+    for (int l = 40; l < 44; l++) wait_read_issued(heads[l]);
+    if (memory.reads.size() != 32)
+      bench::fail($sformatf("%0d reads outstanding, expected every read tag in use", memory.reads.size()));
+
+    // The walk waits for a tag, and the fill of the head on list 40 frees one.
+    bench::send_key(46, held_key, 0, STATUS_NO_MATCH);
+    cycles(60);
+    memory.release_read(heads[40], 1);
+    wait_read_issued(heads[46], 400);
+
+    memory.read_latency_of.delete();
+    foreach (held[r]) memory.release_read(held[r], 1);
+    for (int l = 41; l < 44; l++) memory.release_read(heads[l], 1);
+    quiet_check();
+    if (memory.times_read(heads[46]) != 1)
+      bench::fail($sformatf("head %h of the walk that waited for a tag read %0d times", heads[46],
+                            memory.times_read(heads[46])));
+    if (memory.times_read(held[27]) != 1)
+      bench::fail($sformatf("held block %h read %0d times", held[27], memory.times_read(held[27])));
+    bench::memory_defaults();
+  endtask
+
   // As in chase_behind_full_table, a chase waits in its register while every tag is taken, and the walk that
   // steps onto the chase's predecessor reads the chased block itself. Here that read is held as well. Three
   // walks then wait for a tag, each freed by the fill of a held read-ahead, and eight walks that join held
@@ -3257,6 +3306,7 @@ module tme_tb;
     read_table_rows();
     chase_meets_read();
     chase_behind_full_table();
+    own_read_without_tag();
     chase_picked_at_fill();
     accept_on_first_check();
     fail_beside_read_ahead();
