@@ -516,6 +516,9 @@ Function and crossing runs
    * - mutants-19
      - ``signoff run --only lock,design,bench,mutants`` on the RTL that keeps reads behind emptied blocks (912d7ab) with the bench that moves the read-ahead tests onto read tags 19, 25 and 29 and every walk context, 4 cores, 11 minutes
      - bench passed, 16 of 16 runs; 29 of 30 caught (at least 26), 17 of 20 in control logic (at least 14), survivors 8, 90, 91 and 96
+   * - mutants-20
+     - ``signoff run --only lock,design,bench,mutants`` on the same RTL with the walk that waits for a free tag and must then read its own head (``own_read_without_tag``), 4 cores, 14 minutes
+     - bench passed, 16 of 16 runs; 29 of 30 caught (at least 26), 18 of 20 in control logic (at least 14), survivors 8, 91 and 96
    * - cov-15
      - ``signoff run --only lock,design,bench,coverage`` on the same RTL and bench, 4 cores
      - lines 99.4% (1,528 of 1,537), branches 98.9% (711 of 719)

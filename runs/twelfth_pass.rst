@@ -129,4 +129,4 @@ Over four seeds the workload went from 2.062 to 2.095 to 2.030 to 2.097 (``make 
 
 Two older directed tests looked for the second reads that the mend removed: ``refill_under_write`` expected a fill dropped by the guard in the match's cycle B, and ``join_beside_held_fill`` a walk's own read that found its row gone. A second read in those windows is now wrong, so both tests keep their sweeps and now require one read of the block in every round, with the return timed so that the rounds stay on the old windows. Scratch copies of the RTL with ``fill_wait`` held at 0, or with the cycle-B join turned off, failed them. Nothing at the ports shows the cycle-B join or a fill held by ``fill_wait``, so a one-cycle shift of the pipeline would fail the timing checks of these two tests rather than pass unseen.
 
-The first mutant run on the mended RTL left survivors in the new logic: the join of one read tag (rows 19 and 25), the predecessor of a moved read in tag 29, and the head-wait wake of context 3. The tests then moved onto those tags and contexts, since every earlier test used tag 0 and context 0, and each mutation put by hand into a scratch copy failed its test. The run after them (mutants-19) caught 29 of 30 and 17 of 20 in control logic. Survivors 8, 91 and 96 are the older ones argued in ``runs.rst``, and 90 (the read engine's ``decide_load`` stuck at 1) is new and not yet simulated; it can act only while a walk's own read waits with no free tag.
+The first mutant run on the mended RTL left survivors in the new logic: the join of one read tag (rows 19 and 25), the predecessor of a moved read in tag 29, and the head-wait wake of context 3. The tests then moved onto those tags and contexts, since every earlier test used tag 0 and context 0, and each mutation put by hand into a scratch copy failed its test. The run after them (mutants-19) caught 29 of 30 and 17 of 20 in control logic. Survivors 8, 91 and 96 are the older ones argued in ``runs.rst``, and 90 (the read engine's ``decide_load`` stuck at 1) is new. It acts only while a walk's own read waits with no free tag: the waiting walk then joins the read of whatever block the idle read-ahead register still names. A test that fills every tag, holds them at the host and frees one now requires the waiting walk to read its own head once, and mutants-20 caught 90 with it (29 of 30, 18 of 20, survivors 8, 91 and 96).
