@@ -287,8 +287,8 @@ One row for each run that decided something. Timing is at the slow corner with t
      - 19,399 synthesised, 25,005.7 placed
      - 143,989 synthesised, 180,253 placed, 208,629 after the tree
    * - `pass-18`_ (RTL of 912d7ab, reads kept behind emptied blocks, half density at the notch's inner corner, 6 threads, 8 for global route)
-     - global route, in its repairs at landing
-     - -46.4 placed (the slot entry macros' address); -59.3 after the tree and its repairs (``u_readeng.fill_pred_valid``); -135.8 after global route before its repairs (``u_walk.miss_addr``)
+     - global route, stopped in its setup repair
+     - -46.4 placed (the slot entry macros' address); -59.3 after the tree and its repairs (``u_readeng.fill_pred_valid``); -135.8 after global route before its repairs (``u_walk.miss_addr``), -64.0 in its setup repair against the placement estimate when stopped
      - -0.24 placed, -1.71 after the tree, -16.5 after global route before its repairs
      - +252.5 placed
      - met after 23,571 delay cells and 1,582 hold buffers; -8.6 after global route before its repairs

@@ -83,7 +83,7 @@ The clock tree stage on 6 threads ended at -59.3 ps (TNS -1.71 ns) at the read e
    tns max -16478.10
    worst slack min -8.57
 
-The loss from -59.3 ps after the tree to -135.8 ps is the loss of the first global routing on paths across the context array that pass-15 showed, still not traced net by net. Hold missed by 8.6 ps at the fast corner on a scan input, and the core clock's insertion grew to 269.2 to 425.1 ps. The stage's repairs were still running when this record was written.
+The loss from -59.3 ps after the tree to -135.8 ps is the loss of the first global routing on paths across the context array that pass-15 showed, still not traced net by net. Hold missed by 8.6 ps at the fast corner on a scan input, and the core clock's insertion grew to 269.2 to 425.1 ps. The design repair then found 1,826 slew violations and put in 3,171 buffers on 1,698 nets. The setup repair against the placement estimate started at -126.3 ps and stood at -64.0 ps (``u_readeng.fill_pred_valid``) after about 530 iterations, 80 minutes into the stage, when the run was stopped at landing. No database of the stage was written, so the hold cells and the second routing of every net have not run on this outline.
 
 Checks seen to fail
 -------------------
