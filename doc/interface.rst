@@ -322,7 +322,7 @@ The block gives one completion for every item accepted on the arrival stream, ex
 * A configuration packet takes effect after every earlier item on its list and before every later one. An append therefore serves arrivals accepted after it, even in the same cycle as its completion.
 * A done completion is given only after the responses to every link-word write issued before it, its own included, have returned. Software may reuse the memory of an unlinked or flushed block once a later done completion on the same list has been received.
 * A receive handle is returned at most once, and only while its entry is valid in host memory, unless that memory was changed by software while linked.
-* A list is marked failed when a write of one of its link words returns an error, or when a host reset is taken with one of its link-word writes outstanding. From then, until the next set-up of that list, every arrival on it gets error code 1. The flag holds for every arrival accepted 7 ``clk`` cycles or more after the error response, and one accepted earlier may or may not see it. An arrival that had already started its walk when the flag was set completes normally, unless its walk then needs a block from host memory, in which case it ends with error code 1. A write error that returns after a later set-up of the same list marks the newly set-up list failed. A walk that meets a tail link word that the failed write should have changed ends with error code 1.
+* A list is marked failed when a write of one of its link words returns an error, or when a host reset is taken with one of its link-word writes outstanding. From then, until the next set-up of that list, every arrival on it gets error code 1. The flag holds for every arrival accepted 2 ``aclk`` cycles plus 5 ``clk`` cycles or more after the error response, and one accepted earlier may or may not see it. An arrival that had already started its walk when the flag was set completes normally, unless its walk then needs a block from host memory, in which case it ends with error code 1. A write error that returns after a later set-up of the same list marks the newly set-up list failed. A walk that meets a tail link word that the failed write should have changed ends with error code 1.
 
 AXI requests are ordered as follows.
 

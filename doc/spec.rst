@@ -357,11 +357,11 @@ That is seven cycles from acceptance to ``cpl_valid``, against the required eigh
 Throughput
 ~~~~~~~~~~
 
-Per arrival the slot port spends one cycle for each block compared, one for each entry macro 7 write, and a quarter of a fill (a block holds four entries). List state costs one read per arrival and a write only when the row changes, on two banks. The sustained workload spreads arrivals over 64 lists of 16 blocks with matches evenly in the first and second cached slot, with reads answered after 20 to 60 ``aclk`` cycles. It costs 1.5 compare cycles, 0.25 fill cycles and 0.125 entry macro 7 writes (half of the emptied blocks are second blocks, whose predecessor's link word is rewritten), 1.875 slot-port cycles per arrival against the goal of 2.0.
+Per arrival the slot port spends one cycle for each block compared, one for each entry macro 7 write, and a quarter of a fill (a block holds four entries). List state costs one read per arrival and a write only when the row changes, on two banks. The sustained workload spreads arrivals over 64 lists of 16 blocks with matches evenly in the first and second cached slot, offers the lists in one random order that repeats every round, and answers reads after 20 to 60 ``aclk`` cycles. It costs 1.5 compare cycles, 0.25 fill cycles and 0.125 entry macro 7 writes (half of the emptied blocks are second blocks, whose predecessor's link word is rewritten), 1.875 slot-port cycles per arrival against the goal of 2.0.
 
-The goal of 2.0 is missed by a few percent. The bench's workload gives 2.097 cycles per arrival (``test=workload,seed=1``) and 2.030 to 2.097 over seeds 1 to 4, and the rate grows with list length and host latency, as ``make rates`` measures it on four seeds each:
+The goal of 2.0 is missed by up to 6%. Over seeds 1 to 64 the bench's workload gives 2.005 to 2.117 cycles per arrival, so 2.12 at most. The rate grows with list length and host latency, as ``make rates`` measures it on the same 64 seeds:
 
-.. list-table:: Sustained rate by list length and read latency (make rates)
+.. list-table:: Sustained rate by list length and read latency (make rates, seeds 1 to 64)
    :header-rows: 1
 
    * - Blocks per list
@@ -369,25 +369,25 @@ The goal of 2.0 is missed by a few percent. The bench's workload gives 2.097 cyc
      - Cycles per arrival
    * - 6
      - 20 to 60
-     - 2.003 to 2.025
+     - 2.04 at most (2.000 to 2.039)
    * - 16
      - 20 to 60
-     - 2.030 to 2.097
+     - 2.12 at most (2.005 to 2.117)
    * - 22
      - 20 to 60
-     - 2.034 to 2.082
+     - 2.15 at most (2.006 to 2.145)
    * - 50
      - 20 to 60
-     - 2.052 to 2.106
+     - 2.15 at most (2.013 to 2.147)
    * - 16
      - 1
-     - 2.106 to 2.137
+     - 2.17 at most (2.081 to 2.161)
    * - 16
      - 10
-     - 2.046 to 2.116
+     - 2.14 at most (2.037 to 2.139)
    * - 16
      - 100
-     - 2.047 to 2.316
+     - 2.40 at most (2.041 to 2.394)
 
 Two limits follow from the single-port macros.
 
