@@ -90,38 +90,41 @@ if {[$db findLib asap7sc7p5t_28_SL_1x_220121a] eq "NULL"} {
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [get_lib_cells -quiet $::env(DONT_USE_CELLS)]
 set vt_swapped 0
-for {set round 1} {$round <= $::env(ECO_VT_ROUNDS)} {incr round} {
-  set names [dict create]
-  foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
-    -slack_max $vt_margin] {
-    foreach point [get_property $path points] {
-      set inst [[get_property $point pin] instance]
-      if {$inst ne "NULL" && $inst ne ""} {
-        dict set names [get_full_name $inst] 1
+proc swap_to_slvt {stage} {
+  for {set round 1} {$round <= $::env(ECO_VT_ROUNDS)} {incr round} {
+    set names [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+      -slack_max $::vt_margin] {
+      foreach point [get_property $path points] {
+        set inst [[get_property $point pin] instance]
+        if {$inst ne "NULL" && $inst ne ""} {
+          dict set names [get_full_name $inst] 1
+        }
       }
     }
-  }
-  set count 0
-  foreach name [dict keys $names] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
+    set count 0
+    foreach name [dict keys $names] {
+      set inst [$::block findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master] || ![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin] ||
+        [$::db findMaster $twin] eq "NULL"} {
+        continue
+      }
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
+      incr count
     }
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master] || ![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin] ||
-      [$db findMaster $twin] eq "NULL"} {
-      continue
+    incr ::vt_swapped $count
+    puts [format "ECO SLVT %s round %d: %d cells swapped, %d in all, worst setup %.1f ps" $stage $round $count \
+      $::vt_swapped [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    if {$count == 0} {
+      break
     }
-    replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
-    incr count
-  }
-  incr vt_swapped $count
-  puts [format "ECO SLVT round %d: %d cells swapped, %d in all, worst setup %.1f ps" $round $count $vt_swapped \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-  if {$count == 0} {
-    break
   }
 }
+swap_to_slvt placed
 report_slack_figures slvt
 step_done slvt
 
@@ -226,6 +229,17 @@ proc destroy_wires {insts} {
 }
 puts "ECO wires removed from [destroy_wires $added] nets"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Routed around the kept wires, the new nets left shorts and end-of-line misses against them that the router's
+# later iterations never took up. So every signal net loses its wires here and is routed again from its guides.
+set signal_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr signal_nets
+  }
+}
+puts "ECO wires removed from all $signal_nets routed signal nets"
 step_done global_route
 
 # DETAILED ROUTE
@@ -349,6 +363,13 @@ if {[llength $losses] > 0} {
 } else {
   puts "ECO setup below $setup_reserve ps: no endpoint"
 }
+
+# SETUP REPAIR AFTER ROUTE
+# The routed parasitics stay valid through the swaps, so the database is written again without a new route.
+swap_to_slvt routed
+report_slack_figures routed_slvt
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+step_done slvt_routed
 
 set masters [dict create]
 foreach inst $added {

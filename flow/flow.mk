@@ -114,8 +114,8 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/global_route.sh
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/detail_route.sha
 	$(ORFS) do-5_2_route do-5_3_fillcell
 
-# The ECO swaps the cells of failing setup paths to SLVT, then adds delay cells for the hold misses of the extracted,
-# routed block and routes them. ECO_SKIP=1 copies the detailed route's database instead, and ECO_PIN_LIMIT caps the
+# The ECO swaps the cells of failing setup paths to SLVT, adds delay cells for the hold misses of the extracted,
+# routed block, routes every signal net again from its guides, and swaps once more with the routed parasitics. ECO_SKIP=1 copies the detailed route's database instead, and ECO_PIN_LIMIT caps the
 # count of pins for a test.
 ECO_SKIP ?= 0
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sha
