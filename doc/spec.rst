@@ -357,11 +357,11 @@ That is seven cycles from acceptance to ``cpl_valid``, against the required eigh
 Throughput
 ~~~~~~~~~~
 
-Per arrival the slot port spends one cycle for each block compared, one for each entry macro 7 write, and a quarter of a fill (a block holds four entries). List state costs one read per arrival and a write only when the row changes, on two banks. The sustained workload spreads arrivals over 64 lists of 16 blocks with matches evenly in the first and second cached slot, offers the lists in one random order that repeats every round, and answers reads after 20 to 60 ``aclk`` cycles. It costs 1.5 compare cycles, 0.25 fill cycles and 0.125 entry macro 7 writes (half of the emptied blocks are second blocks, whose predecessor's link word is rewritten), 1.875 slot-port cycles per arrival against the goal of 2.0.
+Per arrival the slot port spends one cycle for each block compared, one for each entry macro 7 write, and a quarter of a fill (a block holds four entries). List state costs one read per arrival and a write only when the row changes, on two banks. The sustained workload spreads arrivals over 64 lists of 16 blocks with matches evenly in the first and second cached slot, offers the lists in one random order that repeats every round, and answers reads after 20 to 60 ``aclk`` cycles. The bench offers 3,257 arrivals (about 51 per list, and 20 per list on lists of 6 blocks, which hold no more) and takes the rate on acceptance from the 256th arrival to the last. It costs 1.5 compare cycles, 0.25 fill cycles and 0.125 entry macro 7 writes (half of the emptied blocks are second blocks, whose predecessor's link word is rewritten), 1.875 slot-port cycles per arrival against the goal of 2.0.
 
-The goal of 2.0 is missed by up to 6%. Over seeds 1 to 64 the bench's workload gives 2.005 to 2.117 cycles per arrival, so 2.12 at most. The rate grows with list length and host latency, as ``make rates`` measures it on the same 64 seeds:
+The goal of 2.0 is missed by up to 7.5%. Over seeds 1 to 320 the bench's workload gives 2.005 to 2.134 cycles per arrival, and we state 2.15 at most. The rate grows with list length and host latency, as ``make rates`` measures it on the same seeds. Each bound leaves at least 0.015 over the largest figure seen:
 
-.. list-table:: Sustained rate by list length and read latency (make rates, seeds 1 to 64)
+.. list-table:: Sustained rate by list length and read latency (make rates, seeds 1 to 320)
    :header-rows: 1
 
    * - Blocks per list
@@ -369,25 +369,25 @@ The goal of 2.0 is missed by up to 6%. Over seeds 1 to 64 the bench's workload g
      - Cycles per arrival
    * - 6
      - 20 to 60
-     - 2.04 at most (2.000 to 2.039)
+     - 2.09 at most (2.000 to 2.054)
    * - 16
      - 20 to 60
-     - 2.12 at most (2.005 to 2.117)
+     - 2.15 at most (2.005 to 2.134)
    * - 22
      - 20 to 60
-     - 2.15 at most (2.006 to 2.145)
+     - 2.17 at most (2.006 to 2.145)
    * - 50
      - 20 to 60
-     - 2.15 at most (2.013 to 2.147)
+     - 2.17 at most (2.006 to 2.147)
    * - 16
      - 1
-     - 2.17 at most (2.081 to 2.161)
+     - 2.20 at most (2.056 to 2.181, seed 242 stops on an assertion)
    * - 16
      - 10
-     - 2.14 at most (2.037 to 2.139)
+     - 2.18 at most (2.020 to 2.153)
    * - 16
      - 100
-     - 2.40 at most (2.041 to 2.394)
+     - 2.45 at most (2.037 to 2.394)
 
 Two limits follow from the single-port macros.
 

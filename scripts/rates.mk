@@ -2,7 +2,7 @@
 # Our own Verilator build of the bench, outside signoff and CI. Each run is the workload test at one list
 # length and host read latency, and prints one line of the table.
 RATES_WORK ?= build/rates
-RATES_SEEDS ?= $(shell seq 1 64)
+RATES_SEEDS ?= $(shell seq 1 320)
 RATES_LENGTHS ?= 6 16 22 50
 RATES_LATENCIES ?= 1:1 10:10 100:100
 RATES_BENCH = $(RATES_WORK)/obj/Vtme_tb

@@ -992,7 +992,7 @@ module tme_tb;
     $display("workload over lists of %0d blocks, host read latency %0d to %0d aclk, %0d arrivals measured", blocks,
              latency_min, latency_max, measured);
     $display("FIGURE cycles_per_arrival %0.3f", rate);
-    // The goal of 2.0 plus 15%, which also covers the spread over seeds (2.005 to 2.117 over seeds 1 to 64). A design that reads
+    // The goal of 2.0 plus 15%, which also covers the spread over seeds (2.005 to 2.134 over seeds 1 to 320). A design that reads
     // a slot again every few steps runs at more than twice the goal. Other lengths and latencies are
     // figures for the rate table only, so the ceiling holds at the bench's own settings.
     if (rate > 2.3 && blocks == 16 && latency_min == 20 && latency_max == 60)
