@@ -88,7 +88,7 @@ runs/place.png: $(FLOW_RESULTS)/3_place.odb scripts/layout_image.tcl
 	IMAGE_ODB=$< IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
 	  timeout 600 xvfb-run -a openroad -no_init -gui scripts/layout_image.tcl > build/layout_image.log 2>&1
 
-# The routing picture, from the detailed route's database, shows the signal wires on M2 to M7.
-runs/route.png: $(FLOW_RESULTS)/5_3_fillcell.odb scripts/layout_image.tcl
+# The routing picture, from the ECO's routed database, shows the signal wires on M2 to M7.
+runs/route.png: $(FLOW_RESULTS)/5_route.odb scripts/layout_image.tcl
 	IMAGE_ODB=$< IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) IMAGE_VIEW=routing \
 	  timeout 900 xvfb-run -a openroad -no_init -gui scripts/layout_image.tcl > build/layout_image.log 2>&1

@@ -115,9 +115,70 @@ The third route run took 59 minutes and stopped improving after its fourth itera
    ECO setup below 30 ps: 179 endpoints, 96 lost more than 5 ps, worst loss 61.6 ps at u_walk.g_ctx[0].plain_flag$_SDFF_PP0_/D (now -9.5 ps)
    ECO cells added: 1403 (HB1xp67 891, BUFx2 477, HB2xp67 27, HB3xp67 6, HB4xp67 2)
 
-The 1,947 violations are 950 shorts, 630 end-of-line keep-outs, 167 metal spacings, 115 end-of-line spacings, 56 cut spacings and 29 cut shorts, on M2 (629) to M6 (136), spread over the whole die with most between y = 140 and 200 um. 458 of them involve an ECO delay cell's net. The SLVT masters have the LVT masters' outline, pins and obstructions, and differ only in their threshold layers, so the swaps alone change no routing shape. The cause is not yet traced. The stage wrote ``5_route.odb`` with the violations in it; no GDS was made from it.
+The 1,947 violations are 950 shorts, 630 end-of-line keep-outs, 167 metal spacings, 115 end-of-line spacings, 56 cut spacings and 29 cut shorts, on M2 (629) to M6 (136), spread over the whole die with most between y = 140 and 200 um. 458 of them involve an ECO delay cell's net. The SLVT masters have the LVT masters' outline, pins and obstructions, and differ only in their threshold layers, so the swaps alone change no routing shape. The stage wrote ``5_route.odb`` with the violations in it, and no GDS was made from it. Their cause and the ECO's mend follow.
+
+
+Where the ECO's route violations came from
+-------------------------------------------
+
+We read the 1,947 markers against the nets that the ECO had changed. About half lie on the detailed router's worker boundaries, at multiples of 3.99 um (seven routing tiles) in x (991 markers) or in y (1,033). Most pairs are a rerouted or new net against a net whose wires the ECO had kept: 515 shorts between a changed and an untouched net and 244 between a new and an untouched net, with 286 untouched nets involved. The router's first iteration made 3,718 markers around the new routes, and its later iterations took 8 s each and never worked on them. The SLVT swaps play no part.
+
+The ECO now takes the wires of every signal net away after its incremental global route, so the detailed route starts from the guides alone, as the route stage's own detailed route does. Because the new routes move setup again, the ECO swaps to SLVT a second time on the routed and extracted block, with the same margin, and writes the database again.
+
+Pass-19
+-------
+
+Pass-19 is pass-18's RTL and flow, built again from synthesis with the mended ECO on 12 threads for every stage. Placement gave the same -46.4 ps and 183,027 cells, and the route stage the same -149.9 ps (TNS -22.7 ns), 2,293,673 um of global routes and core clock span (270.2 to 423.2 ps at the slow corner). Detailed routing took 41 min 50 s and was clean after its seventh iteration (56,838 violations in the first). The ECO took 60 minutes:
+
+.. code-block:: text
+
+   ECO before slow setup: WNS -176.4 ps, TNS -23799.1 ps, 831 failing endpoints
+   ECO before fast hold: WNS -26.7 ps, TNS -1014.6 ps, 159 failing endpoints
+   ECO slvt slow setup: WNS -2.3 ps, TNS -2.3 ps, 1 failing endpoints          (5,100 cells in six rounds)
+   Hold delay cells: 1404 on 1212 pins, 0 pins left to the resizer for their setup slack
+   ECO wires removed from all 206749 routed signal nets
+   detailed route: 57204, 10033, 8067, 252, 28, 3, 3, 0 violations           (2,922 s, 31.7 GB peak)
+   ECO after slow hold: WNS 23.4 ps, TNS 0.0 ps, 0 failing endpoints
+   ECO after slow setup: WNS -18.9 ps, TNS -214.4 ps, 25 failing endpoints
+   ECO after fast hold: WNS -6.6 ps, TNS -53.2 ps, 23 failing endpoints
+   ECO SLVT routed round 1: 359 cells swapped, 5459 in all, worst setup 13.5 ps
+   ECO SLVT routed round 2: 37 cells swapped, 5496 in all, worst setup 15.3 ps
+   ECO routed_slvt slow setup: WNS 15.3 ps, TNS 0.0 ps, 0 failing endpoints
+   ECO routed_slvt fast hold: WNS -6.6 ps, TNS -53.2 ps, 23 failing endpoints
+
+.. list-table:: The ECO on pass-18 and pass-19 (flow's extraction, func mode)
+   :header-rows: 1
+
+   * - Step
+     - Pass-18
+     - Pass-19
+   * - Routed block, setup SS
+     - -178.9 ps, 807 endpoints
+     - -176.4 ps, 831 endpoints
+   * - Routed block, hold FF
+     - -26.7 ps, 161 endpoints
+     - -26.7 ps, 159 endpoints
+   * - Route of the delay cells
+     - 1,947 violations after three runs
+     - none, in one run
+   * - Setup SS after the route
+     - -26.0 ps, 37 endpoints
+     - -18.9 ps, 25 endpoints
+   * - Setup SS after the second swaps
+     - not run
+     - +15.3 ps
+   * - Hold FF at the end
+     - -6.1 ps, 19 endpoints
+     - -6.6 ps, 23 endpoints
+   * - SLVT cells
+     - 5,020
+     - 5,496
+
+The ECO sizes its delay cells once, on the extraction before its route, and does not repair hold again, so the 23 fast-corner misses stay. They were not traced further. The new route cost 89 endpoints more than 5 ps of setup (63.4 ps at worst, at ``u_walk.g_ctx[0].plain_flag``), and the second swaps brought every endpoint above zero again.
+
+The final stage wrote the GDS. Its clock report gives the core clock 268.9 to 418.3 ps at the slow corner (149.4 ps of skew) and the host clock 149.6 to 243.9 ps. Our trunk check (``make checks``) finds 2,835.4 um of core clock trunk wire off M6 and M7 in 14,321 segments, beside 14,177.1 um on them, and 63.3 um of host clock trunk wire off them.
 
 .. image:: route.png
    :width: 420
 
-The picture shows the detailed route's database (signal wires on M2 to M7), made by ``make runs/route.png``.
+The picture shows pass-19's routed database after the ECO (signal wires on M2 to M7), made by ``make runs/route.png``.
