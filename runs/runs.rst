@@ -296,6 +296,16 @@ One row for each run that decided something. Timing is at the slow corner with t
      - none after the router's seventh pass (51 minutes); 1,947 after the ECO's route
      - 19,613 synthesised, 25,291.4 placed
      - 146,454 synthesised, 183,027 placed, 211,955 after the tree
+   * - `pass-19`_ (pass-18 built again from synthesis on 12 threads, with the ECO that routes every net again)
+     - whole sign-off run: setup met, hold -6.6 FF on 23 endpoints (route stage, ECO, final and sign-off in ``thirteenth_pass.rst``)
+     - -46.4 placed, -149.9 after the route stage, as pass-18; -176.4 routed and extracted, -2.3 after the ECO's first SLVT swaps, -18.9 after its route, +15.3 after its second swaps (5,496 SLVT cells)
+     - -23.8 routed and extracted, 0 after the ECO
+     - +252.5 placed
+     - -26.7 FF routed and extracted (159 endpoints), 1,404 ECO delay cells on 1,212 pins, -6.6 FF after them (23 endpoints)
+     - none
+     - none after the router's seventh pass (42 minutes), none after the ECO's route (49 minutes); sign-off DRC none beyond a stock block's on 177 of 882 windows
+     - 19,613 synthesised, 25,291.4 placed
+     - 183,027 placed, 1,404 ECO delay cells more
    * - `route-1`_ (pass-14's route stage database: setup repair against the placement estimate, then every net routed again, 4 and 6 threads)
      - global route
      - -56.2 after the repair on the placement estimate, -181.1 on its incremental routes, -54.5 routed again (``u_ingress.l_bank``, then the owner check at -49.2)
@@ -395,6 +405,7 @@ One row for each run that decided something. Timing is at the slow corner with t
 .. _pass-16: eleventh_pass.rst#pass-16
 .. _pass-17: twelfth_pass.rst#pass-17
 .. _pass-18: twelfth_pass.rst#pass-18
+.. _pass-19: thirteenth_pass.rst#pass-19
 .. _route-1: eleventh_pass.rst#where-the-repairs-lose
 .. _place-10: eleventh_pass.rst#owner-check-and-busy-lookup
 .. _place-11: eleventh_pass.rst#owner-check-and-busy-lookup

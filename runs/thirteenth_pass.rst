@@ -178,6 +178,29 @@ The ECO sizes its delay cells once, on the extraction before its route, and does
 
 The final stage wrote the GDS. Its clock report gives the core clock 268.9 to 418.3 ps at the slow corner (149.4 ps of skew) and the host clock 149.6 to 243.9 ps. Our trunk check (``make checks``) finds 2,835.4 um of core clock trunk wire off M6 and M7 in 14,321 segments, beside 14,177.1 um on them, and 63.3 um of host clock trunk wire off them.
 
+Sign-off
+--------
+
+The whole sign-off run on pass-19's GDS (``signoff run signoff/tme.toml -j 12``) passed the function, logic, placement, grid, LVS, power, IR and parasitics checks in about 36 minutes. Setup is met at every corner in both modes. The tool's lines for what failed:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1809 s
+     fail pending/*: nothing fails under the pending row tme:drc: remove the row
+     note: the deck ran on 177 of the die's 882 windows; --seed draws others
+   OPEN  electrical   7 of 13 items passed, 2057 s
+     fail slew/func/SS: 771 pins over; worst hold_delay_468/A 0.3655 ns (at most 0.1)
+     fail slew/func/TT: 225 pins over; worst place128824/A 0.2935 ns (at most 0.1)
+     fail slew/func/FF: 164 pins over; worst place128824/A 0.2736 ns (at most 0.1)
+   OPEN  slack        34 of 36 items passed, 2068 s
+     fail hold/func/FF: -0.006613 ns (at least 0), u_readeng.g_row[17].addr[36]$_DFF_P_/QN to u_readeng.g_row[16].addr[46]$_DFF_P_/SI; 23 of 56731 endpoints miss
+     fail hold/shift/FF: -0.006613 ns (at least 0), the same path; 23 of 56735 endpoints miss
+   PASS  ir           2 of 2 items passed, 2141 s
+
+The shift mode fails its slew items with the same pins. The sampled DRC windows found nothing beyond a stock block's classes, so the ``tme:drc`` row was taken out of ``signoff/pending``. The hold misses are the same 23 fast-corner endpoints as the flow's figure after the ECO, so the sign-off extraction agrees with the flow's there. The IR drop is 1.90% on VDD and 1.95% on VSS at 172 mW. The clocks check failed on one register clock pin at the typical corner (62.9 ps against 60 ps at ``u_walk.picked_owner[55]``), and the port registers' clock arrivals now lie within their budget. The routing check passed. The run took 96 minutes and ended ``SIGNOFF FAIL tme (not signed off): 23 passed; failed: drc; open: slack, clocks, electrical, goals, record``. Its one failure is the ``tme:drc`` row, so with that row removed the same results leave the run open rather than failed.
+
+Our own checks on the same database: the scan shift simulation passed on 16 chains (956 to 1,674 flops), the four-state reset check passed, and the SLVT share is 2.66% of the cells. The clock tree, clock slew and trunk layer checks fail with the figures in the README.
+
 .. image:: route.png
    :width: 420
 
