@@ -23,6 +23,7 @@ help:
 	@echo "make ci         what CI runs"
 	@echo "make model      Murphi models (outside CI)"
 	@echo "make rates      workload rate by list length and host read latency (outside CI)"
+	@echo "make regress    bench runs in tests/cases/regressions.txt, on the same Verilator build"
 	@echo "make signoff    GDS, the whole sign-off run and our own checks (hours)"
 	@echo "make handoff    GDS, netlists, LEF, SPEF, SDC, Liberty and pin order in build/handoff (handoff-check reads them)"
 
@@ -46,7 +47,7 @@ early: $(EARLY_ODB)
 # thread counts. The supply check needs legal placement, so CI places in detail. Every step runs, and the last
 # line counts them.
 MUTANT_CORES ?= 6
-CI_FUNCTION_STEPS = mutants coverage
+CI_FUNCTION_STEPS = regress mutants coverage
 CI_FLOW_STEPS = place floorplan-check early
 CI_ODB = $(FLOW_RESULTS)/3_place.odb
 ci:
@@ -68,7 +69,7 @@ ci:
 
 # SIGN-OFF
 # Builds to GDS, then runs the whole sign-off and our own checks. Every step runs, and the last line counts them.
-SIGNOFF_STEPS = signoff-run scan-shift xcheck checks
+SIGNOFF_STEPS = signoff-run regress scan-shift xcheck checks
 signoff: final
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \

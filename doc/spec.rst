@@ -201,7 +201,7 @@ A staged block's predecessor fields follow its row.
 Fill
 ~~~~
 
-A block arrives in the reorder buffer as two beats in rows {tag, beat}. When its tag crosses to ``clk``, it is registered, and the read engine then reads both rows (two cycles) into a 1024-bit staging register. The cache writes the block into the victim slot: the eight entry macros take the block, and the link macro takes the owning list and block address. A fill takes one slot-port cycle, and a tag is freed only after both rows are read. A granted fill always writes the macros. A dropped block leaves the victim slot free. A block whose link-word write was accepted in the cycle before its fill has not been marked blocking yet, so it is linked and its slot freed again in the next cycle, before any walk can step onto it. A fill whose predecessor is the slot of the walk in cycle B waits one cycle, because that walk may free the slot, move the read or join it. The compare is made in cycle A and registered (``fill_wait``), so that the grant still comes from registers, and the slot port stays idle in that cycle. A fill whose predecessor is that walk's previous slot is dropped, because the decision may relink that slot. With the read-ahead rule of the read engine, no walk writes a block's link word while a read of that block is out, so the unfill is left for an append's write of the old tail's link word while a read-ahead of the tail is out. A copy linked there would also be read again by the next walk for its zero next pointer.
+A block arrives in the reorder buffer as two beats in rows {tag, beat}. When its tag crosses to ``clk``, it is registered, and the read engine then reads both rows (two cycles) into a 1024-bit staging register. The cache writes the block into the victim slot: the eight entry macros take the block, and the link macro takes the owning list and block address. A fill takes one slot-port cycle, and a tag is freed only after both rows are read. A granted fill always writes the macros. A dropped block leaves the victim slot free. A block whose link-word write was accepted in the cycle before its fill has not been marked blocking yet, so it is linked and its slot freed again in the next cycle, before any walk can step onto it. A fill whose predecessor is the slot of the walk in cycle B waits one cycle, because that walk may free the slot, move the read or join it. The compare is made in cycle A and registered (``fill_wait``), so that the grant still comes from registers, and the slot port stays idle in that cycle; a fill moved behind that slot by a relink in cycle A is held by the relink's entry macro 7 write. A fill whose predecessor is that walk's previous slot is dropped, because the decision may relink that slot. With the read-ahead rule of the read engine, no walk writes a block's link word while a read of that block is out, so the unfill is left for an append's write of the old tail's link word while a read-ahead of the tail is out. A copy linked there would also be read again by the next walk for its zero next pointer.
 
 Segment cache
 -------------
@@ -381,7 +381,7 @@ The goal of 2.0 is missed by up to 7.5%. Over seeds 1 to 320 the bench's workloa
      - 2.17 at most (2.006 to 2.147)
    * - 16
      - 1
-     - 2.20 at most (2.056 to 2.181, seed 242 stops on an assertion)
+     - 2.20 at most (2.056 to 2.181)
    * - 16
      - 10
      - 2.18 at most (2.020 to 2.153)
@@ -566,7 +566,7 @@ Several units compute a signal in a faster form than its plain definition, to sh
      - with a stage that is not idle, the staged predecessor valid flag and slot equal those of the staged row
    * - ``fill_wait_check``
      - segment cache
-     - with a fill request whose predecessor is the slot of the walk in cycle B, ``fill_wait`` is set
+     - with a fill request whose predecessor is the slot of the walk in cycle B, neither ``fill_grant`` nor the macros' own grant ``macro_fill`` is set
    * - ``row_open_check``
      - read engine
      - every allocation opens the gate of its row

@@ -292,7 +292,8 @@ module tme_cache #(
 
   // A fill behind the slot of the walk in cycle B waits a cycle, because that walk may free the
   // slot, join the read or ask for it again. The compare is made in cycle A, so that the grant
-  // takes one more register.
+  // takes one more register. A relink in cycle A can move the fill behind that slot after the
+  // compare, and then the relink's entry macro 7 write holds the fill instead.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       fill_wait <= 1'b0;
@@ -303,7 +304,7 @@ module tme_cache #(
 
 `ifndef SYNTHESIS
   fill_wait_check: assert property (@(posedge clk) disable iff (core_rst)
-    fill_ready && b_valid && fill_pred_valid && fill_pred_slot == b_slot |-> fill_wait);
+    fill_ready && b_valid && fill_pred_valid && fill_pred_slot == b_slot |-> !fill_grant && !macro_fill);
 `endif
 
   // SLOT STATE

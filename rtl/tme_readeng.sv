@@ -876,8 +876,9 @@ module tme_readeng #(
 
   // FILL
   // A fill behind the previous slot of the walk in cycle B is dropped, because the decision
-  // may relink that slot. A fill behind the walk's own slot waits in the slot-port arbiter
-  // instead (fill_wait), so its guard here never fires. The request comes from a register
+  // may relink that slot. A fill behind the walk's own slot is never granted in that cycle,
+  // because fill_wait or the entry macro 7 write of the relink that moved it there holds it
+  // off the slot port, so its guard here decides no grant. The request comes from a register
   // alone, so that the host reset stays off the slot-port arbiter. A block staged when the
   // host side enters reset is still filled in that first cycle, because its data has already
   // left the reorder buffer.

@@ -533,6 +533,38 @@ Function and crossing runs
    * - cov-15
      - ``signoff run --only lock,design,bench,coverage`` on the same RTL and bench, 4 cores
      - lines 99.4% (1,528 of 1,537), branches 98.9% (711 of 719)
+   * - seeds-1
+     - the seven rows of ``make rates`` on seeds 321 to 600 with the RTL of pass-19, 1,960 runs on a Verilator build, 11 at a time
+     - 1,958 completed; ``fill_wait_check`` stopped seed 442 at 1 aclk and seed 368 at 10 aclk, as it stops seed 242 at 1 aclk in ``make rates``
+   * - seeds-2
+     - the same RTL in a scratch copy at 32 walk contexts: ``test=latency`` (all matches in the second slot) on seeds 1 to 400, and the seven rows on seeds 1 to 150, 1,450 runs
+     - all completed, none stopped
+   * - regress-1
+     - ``make regress`` with the three stopped runs on the RTL of pass-19
+     - 3 of 3 failed on ``fill_wait_check``
+   * - regress-2
+     - ``make regress`` with ``fill_wait_check`` restated to test the two fill grants
+     - 3 of 3 passed
+   * - rates-2
+     - ``make rates`` on the same RTL, seeds 1 to 320, 2,240 runs
+     - all completed; 1 aclk 2.056 to 2.181 (seed 242 2.085), the other rows as before
+   * - seeds-3
+     - the runs of seeds-1 on the same RTL
+     - all 1,960 completed, seeds 368 and 442 among them
+   * - grant-1
+     - a scratch copy of the same RTL without ``!fill_wait`` in either fill grant, workload on seeds 1 to 20 and ``test=latency,seed=2``
+     - 21 of 21 stopped on ``fill_wait_check``; with a restatement that tested ``fill_wait`` alone, the 20 workload runs passed and ``test=latency`` failed only on blocks read twice
+   * - grant-2
+     - a scratch copy of the same RTL with ``fill_wait`` held at 0, the same runs
+     - 21 of 21 stopped on ``fill_wait_check``
+   * - synth-33
+     - ``make synth`` on the RTL of pass-19 and on the restated assertion, 2 cores each, 12 minutes
+     - the two netlists are identical apart from the source-line attributes
+   * - mutants-21
+     - ``signoff run --only lock,design,bench,mutants`` on the restated assertion, 8 cores, 15 minutes
+     - bench passed, 16 of 16 runs; 29 of 30 caught (at least 26), 18 of 20 in control logic (at least 14), survivors 8, 91 and 96
+
+``fill_wait_check`` stopped 3 of 4,200 workload runs of legal traffic at 16 walk contexts (seeds-1 and ``make rates``, regress-1), and none of 1,450 at 32 (seeds-2). In each, a walk in cycle B emptied a middle block and relinked its predecessor to the staged fill, while another list's walk, there on a stale hint, was in cycle A on that predecessor. ``fill_wait`` for the next cycle was formed from the fill's old predecessor and was clear. The relink always sets ``e7_valid`` for the next cycle, and both fill grants exclude that cycle, so the fill still waited and no data was wrong. The old assertion tested ``fill_wait`` in every cycle with a fill request behind the slot in cycle B, also where a head launch or an entry macro 7 write holds the port and ``fill_wait`` decides nothing. It now tests the grants themselves: with a fill request behind that slot, neither ``fill_grant`` nor ``macro_fill`` is set. A form that tested ``fill_wait`` only in the cycles where a grant was possible passed a copy with the term taken out of the grants (grant-1), so the grants are named. The netlist is unchanged (synth-33), so pass-19's layout and sign-off run stand. The three stopped runs are kept in ``tests/cases/regressions.txt``, which ``make regress`` runs in CI.
 
 The RTL of pass-12 opens the step, read-row and chase gates on registered terms, and starts a walk from a registered one-hot of the start context and from flags of the list-state row (mutants-13). The bench sees little of the difference between these forms and the plain ones: of nine copies of the RTL broken by hand, one fault each, the bench alone failed only four. Each new form now has an assertion in the RTL against its plain form, for simulation only, and each copy failed the sign-off bench on its own assertion:
 

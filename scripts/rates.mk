@@ -1,6 +1,6 @@
 # SUSTAINED RATE TABLE
-# Our own Verilator build of the bench, outside signoff and CI. Each run is the workload test at one list
-# length and host read latency, and prints one line of the table.
+# Our own Verilator build of the bench, outside signoff. Each run is the workload test at one list length and
+# host read latency, and prints one line of the table. The table runs outside CI.
 RATES_WORK ?= build/rates
 RATES_SEEDS ?= $(shell seq 1 320)
 RATES_LENGTHS ?= 6 16 22 50
@@ -8,7 +8,7 @@ RATES_LATENCIES ?= 1:1 10:10 100:100
 RATES_BENCH = $(RATES_WORK)/obj/Vtme_tb
 RATES_SOURCES = $(wildcard rtl/macros/*.sv) $(shell cat rtl/files.f) model/tme_model.sv tb/tme_axi_pkg.sv tb/tme_tb.sv
 
-.PHONY: rates
+.PHONY: rates regress
 
 $(RATES_BENCH): $(RATES_SOURCES)
 	@mkdir -p $(RATES_WORK)
@@ -38,4 +38,19 @@ rates: $(RATES_BENCH)
 	  for seed in $(RATES_SEEDS); do run 16 $${latency%:*} $${latency#*:} $$seed; done; \
 	done; \
 	echo "rates: $$failed runs failed"; \
+	test $$failed -eq 0
+
+# REGRESSIONS
+# Runs of the same build that once stopped on legal traffic, one line of plusargs each. CI runs them.
+REGRESS_CASES = tests/cases/regressions.txt
+regress: $(RATES_BENCH) $(REGRESS_CASES)
+	@test -s $(REGRESS_CASES) || { echo "regress: no cases in $(REGRESS_CASES)"; exit 1; }; \
+	failed=0; count=0; \
+	while read -r args; do \
+	  count=$$((count + 1)); \
+	  log=$(RATES_WORK)/regress_$$count.log; \
+	  if $(RATES_BENCH) $$args < /dev/null > $$log 2>&1 && grep -q '^BENCH PASS' $$log; then echo "passed: $$args"; \
+	  else echo "failed: $$args ($$log)"; grep -m 3 -i 'error' $$log; failed=$$((failed + 1)); fi; \
+	done < $(REGRESS_CASES); \
+	echo "regress: $$count runs, $$failed failed"; \
 	test $$failed -eq 0
