@@ -564,7 +564,7 @@ Function and crossing runs
      - ``signoff run --only lock,design,bench,mutants`` on the restated assertion, 8 cores, 15 minutes
      - bench passed, 16 of 16 runs; 29 of 30 caught (at least 26), 18 of 20 in control logic (at least 14), survivors 8, 91 and 96
 
-``fill_wait_check`` stopped 3 of 4,200 workload runs of legal traffic at 16 walk contexts (seeds-1 and ``make rates``, regress-1), and none of 1,450 at 32 (seeds-2). In each, a walk in cycle B emptied a middle block and relinked its predecessor to the staged fill, while another list's walk, there on a stale hint, was in cycle A on that predecessor. ``fill_wait`` for the next cycle was formed from the fill's old predecessor and was clear. The relink always sets ``e7_valid`` for the next cycle, and both fill grants exclude that cycle, so the fill still waited and no data was wrong. The old assertion tested ``fill_wait`` in every cycle with a fill request behind the slot in cycle B, also where a head launch or an entry macro 7 write holds the port and ``fill_wait`` decides nothing. It now tests the grants themselves: with a fill request behind that slot, neither ``fill_grant`` nor ``macro_fill`` is set. A form that tested ``fill_wait`` only in the cycles where a grant was possible passed a copy with the term taken out of the grants (grant-1), so the grants are named. The netlist is unchanged (synth-33), so pass-19's layout and sign-off run stand. The three stopped runs are kept in ``tests/cases/regressions.txt``, which ``make regress`` runs in CI.
+``fill_wait_check`` stopped 3 of 4,200 workload runs of legal traffic at 16 walk contexts (seeds-1 and ``make rates``, regress-1), and none of 1,450 at 32 (seeds-2). In each, a walk in cycle B emptied a middle block and relinked its predecessor to the staged fill, while another list's walk, there on a stale hint, was in cycle A on that predecessor. ``fill_wait`` for the next cycle was formed from the fill's old predecessor and was clear. The relink always sets ``e7_valid`` for the next cycle, and both fill grants exclude that cycle, so the fill still waited and no data was wrong. The old assertion tested ``fill_wait`` in every cycle with a fill request behind the slot in cycle B, also where a head launch or an entry macro 7 write holds the port and ``fill_wait`` decides nothing. It now tests the grants themselves: with a fill request behind that slot, neither ``fill_grant`` nor ``macro_fill`` is set. A form that tested ``fill_wait`` only in the cycles where a grant was possible passed a copy with the term taken out of the grants (grant-1), so the grants are named. The netlist is unchanged (synth-33), so pass-19's layout and sign-off run stand. The three stopped runs are kept in ``tests/cases/regressions.txt``, which ``make regress`` runs in CI. We read the other 19 assertions against the cycles in which their forms are used. Thirteen test exactly those cycles, or a form that is used in every cycle. Six test more cycles than their use. ``free_select_check`` and ``second_chance_check`` compare two combinational forms of the same registers, and in ``write_address_check`` ``decide_kept`` is loaded as the inverse of ``decide_emptied`` on the same clock, so these three are equal in every cycle. ``stage_pred_check`` and ``staged_waiter_check`` compare registers loaded from the same terms as the staged row's fields, and ``running_check`` compares a compare made a cycle early against a list that has stood since the read was staged. None of the 19 stopped any of the 7,610 runs of seeds-1, seeds-2, rates-2 and seeds-3, so none was restated. This is reasoning from the RTL and these runs, not a proof.
 
 The RTL of pass-12 opens the step, read-row and chase gates on registered terms, and starts a walk from a registered one-hot of the start context and from flags of the list-state row (mutants-13). The bench sees little of the difference between these forms and the plain ones: of nine copies of the RTL broken by hand, one fault each, the bench alone failed only four. Each new form now has an assertion in the RTL against its plain form, for simulation only, and each copy failed the sign-off bench on its own assertion:
 
